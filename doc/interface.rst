@@ -29,13 +29,13 @@ Clocks and resets
      - core reset, active low, synchronous to ``core_clk``
    * - ``ahb_hclk``
      - in
-     - AHB fabric clock, 400 MHz, asynchronous to ``core_clk``
+     - AHB fabric clock, 400 MHz in functional mode, asynchronous to ``core_clk``, 100 MHz in scan shift
    * - ``ahb_hresetn``
      - in
      - AHB reset, active low, synchronous to ``ahb_hclk``
    * - ``tick_1us``
      - in
-     - one-cycle pulse synchronous to ``core_clk``, once a microsecond (every 850 cycles)
+     - one-cycle pulse synchronous to ``core_clk``, once a microsecond (every 850 cycles) in the chip; any spacing of 32 cycles or more is served
    * - ``scan_en``
      - in
      - scan shift enable, low in functional mode
@@ -289,8 +289,10 @@ Operation
 Completions
 ~~~~~~~~~~~
 
-``cpl_ready`` is high when the core is ready and the response buffer has two
-free entries ready for the next completion. A queue with *k* pending responses
+``cpl_ready`` is high when the core is ready, the response buffer has two
+free entries ready for the next completion, and the scheduler's link buffer has
+room for every activation that the operations in flight can cause.
+``crd_ready`` can fall for the last reason too. A queue with *k* pending responses
 holds *k* + 1 of the 512 entries and an idle queue holds none, so the buffer holds
 at most 511 responses, and 256 idle queues that each take one response fill it.
 Responses of one queue leave in the order in which their completions were
@@ -364,14 +366,12 @@ Initialization writes row *r* of every context and status macro in cycle
 *R* + 256 the core becomes ready: ``sqh_ready`` and ``crd_ready`` are high, and
 ``cpl_ready`` is high. A transfer offered in cycle *R* + 256 is accepted.
 
-While ``ahb_hresetn`` is low the core keeps scheduling with the registers it
-holds, and the AHB port's own state is reset.
-
 AHB reset
 ~~~~~~~~~
 
-While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
-no transfer is taken. A transfer whose address phase is in the first cycle with
+While ``ahb_hresetn`` is low the core keeps scheduling with the registers it
+holds. The AHB port's own state is reset, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY and no transfer is taken. A transfer whose address phase is in the first cycle with
 ``ahb_hresetn`` high is taken and completed. An access to a core register may be
 held in wait states after an AHB reset until the handshake from before the reset
 has ended in the core domain, so that the new access is carried out exactly once

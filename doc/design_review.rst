@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through
+it step by step (area and pin counts, timing budgets across corners, the clock and
+power plans, and the design's own hazards) and reported only faults they could
+show with a failing case. Cases 24 to 27 come from a second review of the revised
+plan.
+
+Each fix is part of the Specification. Tests are named by testbench run and case
+(``run/case``). Where a run is named without a case, its figure or the reference
+model's check of its descriptors covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A completion is written before its index is known. Queue 5 holds entry 40
+       with 41 reserved, and its next completion is written in cycle 1 although
+       the reservation only returns from the bank in cycle 3, so 41 is never
+       written and the next pop sends garbage.
+     - serious
+     - The append carries two free indices, the bank's loop chooses the write
+       index and the new reservation, unused indices go back, and the entry is
+       written afterwards. ``cpl_ready`` needs two free indices, writes go ahead
+       of reads, and a response counts for a grant only once written.
+     - ``races/back_to_back_one_queue``, ``races/completion_races_last_grant``,
+       ``limits/two_free_entries``, ``limits/one_free_entry``
+   * - 2
+     - A queue with one response, deficit 4 and credits 4 gets a second grant
+       from the forwarded word before the entry's next index is read, so the
+       response is sent and freed twice.
+     - serious
+     - The head advance from the entry's next index completes the grant's
+       write-back, with at most one grant in flight per queue. The queue is empty
+       when the next index equals the tail. The descriptor carries a more-pending
+       bit in place of a remaining count.
+     - ``single_queue/one_response_one_descriptor``
+   * - 3
+     - The list holds only A in bank 0. B in bank 1 activates while A's next
+       field is read as empty, and the link write A.next = B lands after the
+       read. A leaves, the head becomes empty, and B stays active but is not
+       served again.
+     - serious
+     - The scheduler keeps the links it has written that may be in flight and
+       takes a successor from them over the read next field. The next field is
+       cleared on every append.
+     - ``races/link_race``
+   * - 4
+     - A newly active queue reaches the head with deficit 0 and goes to the tail,
+       so with one response per visit each capsule takes two visits.
+     - serious
+     - A queue put on the list gets its quantum as deficit.
+     - ``races/new_queue_first_visit``, ``workload``, assertion
+       ``latency_idle_queue``
+   * - 5
+     - One serial chase takes two cycles per new queue, which is the target
+       with no margin.
+       About one head read in four waits behind write-backs, giving about 2.25
+       cycles per capsule.
+     - serious
+     - Two active lists appended and taken alternately, a window of up to four
+       queues, scheduler reads first at each bank, and write-backs in a
+       two-entry buffer covered by forwarding. The target holds for spread
+       traffic, and the single-queue and single-bank rates are measured.
+     - ``workload`` (``FIGURE cycles_per_capsule``), ``single_queue`` (both
+       figures)
+   * - 6
+     - With a write pending, a core reset clears the acknowledge while the AHB
+       side holds the request, and the bus hangs. An AHB reset just after the
+       request rose changes the held data while the core captures it.
+     - serious
+     - A synchronized core-ready flag, ERROR for new and pending core accesses
+       while it is low with the request dropped, no reset on the core's request
+       synchronizer or the held data, and a new request only after the
+       acknowledge is seen low.
+     - ``core_reset/core_reset_during_ahb_write``,
+       ``ahb_reset/ahb_reset_mid_handshake``
+   * - 7
+     - The master starts a write in the first cycle after ``ahb_hresetn`` rises,
+       which is legal. A slave with a reset synchronizer is still in reset and
+       answers OKAY while dropping the write.
+     - serious
+     - Both resets come from the chip's reset controller synchronous to their
+       clocks, are timed as inputs and are used without a synchronizer.
+     - ``ahb_reset/first_access_after_ahb_reset``,
+       ``core_reset/first_cycle_after_reset``
+   * - 8
+     - The macro-to-scheduler path has about 800 ps, or about 720 ps with 80 ps
+       of skew. A 600 ps loop, a 150 ps leg and the selects on it exceed that by
+       50 to 130 ps, and the path cannot be pipelined.
+     - serious
+     - The chase uses only the forwarded next field (about 640 ps), and the skew
+       between bank macros and scheduler flops is held within 30 ps.
+     - Placed and routed timing of the macro-to-scheduler path group at SS, in
+       the run record of the first routed pass
+   * - 9
+     - With one VDD bump per 50 x 50 um over the north bank row, a bump carries
+       about 17 mA and the drop is about 3.3% of 0.63 V before via stacks.
+     - serious
+     - Bumps on a 40 um pitch as an integration requirement, bump rows lined up
+       with the macro rows, the M7 share spent on wide straps, each bump modelled
+       as its pad footprint, and the drop checked from the floorplan on.
+     - Static IR drop at SS by sign-off with the bump sources, first routed pass
+   * - 10
+     - The plan had no clock structure. The farthest macro clock pins are about
+       260 um from the mid-south root. A stock tree in this kit has reached
+       480 ps at 52,000 cells and clocked scattered SRAMs about 150 ps away
+       from the flops.
+     - serious
+     - A designed trunk from the south pin on M5 and M6 with its own wire
+       estimate, macro clock pins on the register tree's leaves, and the trunk's
+       M6 tracks counted apart from the grid.
+     - The project's insertion delay and skew script over registers and macro
+       clock pins after the clock tree
+   * - 11
+     - Readies stay high for the cycles a synchronized reset takes.
+     - minor
+     - No transfer is accepted in a cycle whose reset pin is low.
+     - ``core_reset/offer_in_reset_cycle``
+   * - 12
+     - A quantum of 0 never grants and holds its entries.
+     - minor
+     - The initial quantum is 1, and a write of 0 ends with ERROR.
+     - ``limits/quantum_zero_refused``
+   * - 13
+     - A large credit return wraps the 12-bit credit field.
+     - minor
+     - Credits and the count saturate, and saturations are counted.
+     - ``limits/credit_saturation``, ``limits/count_saturation``
+   * - 14
+     - Lowering the count threshold below a queue's count wraps the compare.
+     - minor
+     - The compare is "at least" and the count saturates.
+     - ``coalesce/by_count``, ``limits/count_saturation``
+   * - 15
+     - 256 queues with one response each and no credit fill the buffer and stall
+       all completions.
+     - minor
+     - None in the block, since credit returns drain it. Stated as a system
+       limit in the Integration notes.
+     - ``limits/buffer_full``
+   * - 16
+     - A bank waiting on an activation while the scheduler waits on a link write
+       into that bank deadlocks.
+     - minor
+     - Activations are always accepted and link writes have their own buffer.
+     - ``link_storm``
+   * - 17
+     - ``tick_1us`` had no budget.
+     - minor
+     - ``tick_1us`` gets half the core period, and every port half the shift
+       period in scan shift.
+     - Sign-off port budgets at SS
+   * - 18
+     - The last capsules of a burst never carried the solicited-event flag.
+     - minor
+     - The flag is also set when a capsule takes the queue's last response.
+     - ``coalesce/by_drain``
+   * - 19
+     - The SQ ID had no source.
+     - minor
+     - It is bits 31:16 of the host queue ID word.
+     - ``random`` (seed 1)
+   * - 20
+     - A write and a read meet on one response buffer macro about half the time,
+       not seldom.
+     - minor
+     - Writes go first and the read waits a cycle.
+     - ``workload``, ``random`` (seed 1)
+   * - 21
+     - Hold buffers at about 1,220 macro inputs and on scan paths add thousands
+       of instances.
+     - minor
+     - The size is judged on placed instances.
+     - Sign-off placed instance count
+   * - 22
+     - The stack script also deleted the Pad layer, beyond the requirement.
+     - minor
+     - The Pad layer stays.
+     - Not tested. The stack-derivation script deletes only the layers it
+       names.
+   * - 23
+     - A register stage on a scheduler leg costs a cycle of every chase as well
+       as a cycle of latency.
+     - minor
+     - Stages are added only where placement shows the need.
+     - ``workload``, assertion ``latency_idle_queue``
+   * - 24
+     - Quantum write A is pending in the core when a one-cycle ``ahb_hresetn``
+       clears the request. The AHB side raises B and overwrites the held fields,
+       the core's acknowledge of A ends B, and B is not written.
+     - serious
+     - The core returns a synchronized busy level. After an AHB reset the AHB
+       side waits for the synchronizer round trip, then for busy and acknowledge
+       low, before its first request. The busy and acknowledge synchronizers have
+       no reset.
+     - ``ahb_reset/ahb_reset_mid_handshake``,
+       ``ahb_reset/first_access_after_ahb_reset``
+   * - 25
+     - Credits after a core reset were undefined, so the block and the transport
+       engine could each wait on the other indefinitely.
+     - serious
+     - Credits are zero after each core reset, and the engine then discards
+       outstanding returns and posts each queue's full allowance.
+     - ``core_reset/credits_after_reset``, ``core_reset/reset_mid_traffic``
+   * - 26
+     - Link writes overflow their buffer because activations never wait. In bank
+       0, 100 queues hold a response and no credit and 100 idle queues hold a
+       credit, with ``dsc_ready`` low until the window is full. Credits to the
+       first group and completions to the second then cause two activations per
+       turn while one link write drains.
+     - serious
+     - Link writes have priority over appends and credit operations in each
+       bank. The completion and credit intakes stall while the link buffer lacks
+       room for every activation that operations in the pipelines can cause.
+     - ``link_storm``
+   * - 27
+     - ``core_rst_n`` at half the period (588 ps) plus the 620 ps budget of
+       ``cpl_ready`` exceeds the 1,176 ps period before uncertainty, so no time is
+       left to block a completion in the reset cycle.
+     - serious
+     - ``core_rst_n`` gets an early input budget of 200 ps from a register in the
+       reset controller, in the constraints and the Integration notes. The paths
+       to the ready outputs are timed with no exception.
+     - Sign-off timing of ``core_rst_n`` to ``cpl_ready``, ``sqh_ready``,
+       ``crd_ready`` and ``dsc_valid`` at SS, and
+       ``core_reset/offer_in_reset_cycle``

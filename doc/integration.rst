@@ -1,0 +1,205 @@
+Integration notes
+=================
+
+imola-cqs is hardened once as a flat block (``imola_cqs``) and placed twice on the
+NIC, one copy per pair of 200GbE ports. Each copy takes completions on its west
+edge and sends response descriptors to the RDMA transport engine on its east
+edge. Its ports and registers are specified in the Interface document, and its
+design in the Specification. This document gives what the chip must provide and
+what it receives.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - side
+     - requirement
+   * - ``core_clk``
+     - south, mid-edge
+     - 850 MHz, 100 MHz in scan shift
+   * - ``ahb_hclk``
+     - north
+     - 400 MHz fabric clock, asynchronous to ``core_clk``, 100 MHz in scan shift
+   * - ``core_rst_n``
+     - south
+     - from a register in the chip's reset controller, synchronous to ``core_clk``
+   * - ``ahb_hresetn``
+     - north
+     - from the chip's reset controller, synchronous to ``ahb_hclk``
+   * - ``tick_1us``
+     - north
+     - one-cycle pulse synchronous to ``core_clk``, once a microsecond (every 850 cycles)
+
+The block's core clock insertion delay is at most 350 ps with at most 80 ps of
+skew, so that it balances with its neighbours on the same clock root. The
+measured insertion delay comes with the timing model.
+
+Both resets are asserted and released on an edge of their own clock and are used
+inside the block without a synchronizer. ``core_rst_n`` gates ``cpl_ready``,
+``sqh_ready``, ``crd_ready`` and ``dsc_valid`` combinationally, so that no
+transfer is accepted in a cycle in which it is low. It must therefore be driven
+from a register to meet its early budget (see Port budgets).
+
+A core reset loses all responses, credits and lists in the block. After it, a
+256-cycle initialization runs before the input streams become ready, and
+accesses to core registers end with ERROR until ``STATUS.core_ready`` reads 1.
+An AHB reset alone resets the register port, and the core keeps scheduling.
+
+Credits after reset
+-------------------
+
+Credits are 0 after each core reset. After each core reset the transport engine
+must discard the credit returns still outstanding towards the block and post each
+queue's full allowance on the credit port. Without credits no descriptor is sent,
+and once the response buffer is full completions stall.
+
+Response buffer limit
+---------------------
+
+The response buffer has 512 entries. A queue with *k* pending responses holds
+*k* + 1 entries, so 256 queues with one response each and no credit fill the
+buffer and stall all completions. Credit returns are what drain it. The chip must
+not make credit returns depend on the block accepting completions, because the
+two would then wait on each other.
+
+``cpl_ready`` and ``crd_ready`` can also fall for short periods under bursts of
+activations, while the block's list updates catch up.
+
+Port budgets
+------------
+
+Each budget is the time used outside the block, at the slow corner, against the
+mean clock arrival at the block's registers. It holds for all signals of the
+interface in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - side
+     - ports
+     - budget (ps)
+   * - completions
+     - west
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_data[159:0]``
+     - 620
+   * - SQ-head updates
+     - west
+     - ``sqh_valid``, ``sqh_ready``, ``sqh_data[31:0]``
+     - 530
+   * - credit returns
+     - east
+     - ``crd_valid``, ``crd_ready``, ``crd_data[31:0]``
+     - 450
+   * - descriptors
+     - east
+     - ``dsc_valid``, ``dsc_ready``, ``dsc_data[191:0]``
+     - 420
+   * - AHB-Lite
+     - north
+     - ``ahb_*`` including ``ahb_hresetn``
+     - 1,100
+   * - tick
+     - north
+     - ``tick_1us``
+     - 588 (half the core period)
+   * - core reset
+     - south
+     - ``core_rst_n``
+     - 200
+   * - all ports, in scan shift
+     - all
+     - including ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge
+     - 5,000 (half the shift period)
+
+Each port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The two clock domains are
+asynchronous and need no timing between them at the chip.
+
+Power and bumps
+---------------
+
+The block's grid is fed from bumps landing on M7 over the block. The bump plan
+must give one VDD and one VSS bump in each 40 x 40 um cell or closer, with the
+bump rows lined up with the block's macro rows along its north and south edges.
+At a 50 um pitch the estimate of the drop reaches 3.3%, over the limit.
+
+The block's static IR drop is at most 3% per rail at SS. This is the block's
+share of the chip's budget, and the drop in the chip's own supply above the bumps
+is not included in it.
+
+Metal stack
+-----------
+
+The block uses M1 to M7 only and contains no shape or via above M7. Its grid is
+M1 rails with M6 and M7 straps, and its signals use M2 to M7. The abstract
+obstructs M1 to M7 over the whole block, and chip wiring must run around it.
+
+Two copies
+----------
+
+Both copies are the same hardened block with the same views. Each copy has its
+own resets, tick, AHB select and stream ports. Both core clocks come from one
+root and are balanced with the measured insertion delay. A copy may be mirrored,
+but it must keep its bump rows lined up with its macro rows, and its pin sides
+turn with it.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - use
+   * - ``scan_en``
+     - in
+     - shift enable, low in functional mode, also the test enable of the clock gates
+   * - ``scan_in[15:0]``
+     - in
+     - chain inputs, chains 0 to 14 in the ``core_clk`` domain and chain 15 in the ``ahb_hclk`` domain
+   * - ``scan_out[15:0]``
+     - out
+     - chain outputs
+
+The block has two modes, functional (``func``) and scan shift (``shift``).
+All flops are scan flops, and each chain holds at most 600 flops within one
+clock domain.
+
+Hand-off views
+--------------
+
+The views are produced by the Makefile's hand-off target once the layout is
+routed. None has been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - status
+   * - GDS
+     - merged layout of the block
+     - not built yet
+   * - LEF abstract
+     - outline, pins and obstructions on the cut stack
+     - not built yet
+   * - Liberty timing model
+     - port timing at SS and FF, with the measured clock insertion delay
+     - not built yet
+   * - netlist
+     - routed gate-level netlist
+     - not built yet
+   * - SPEF
+     - extracted parasitics of the routed block
+     - not built yet
+   * - SDC
+     - the block's constraints for both modes
+     - not built yet
+   * - stack-derivation script
+     - derives the M7 platform from the kit's LEF, routing and extraction set-up
+     - not built yet

@@ -1,0 +1,799 @@
+Specification
+=============
+
+imola-cqs is the NVMe-oF target completion and response scheduler of the RDMA
+storage NIC. Back-end completions enter on the west edge and are held per host
+queue in a response buffer. They leave on the east edge as response descriptors
+to the RDMA transport engine when a deficit round-robin scheduler grants their
+queue. The NIC contains two copies of the block, one per pair of 200GbE ports, so
+the block is hardened once and placed twice.
+
+The block is built on ASAP7 with the metal stack cut to M7, at 850 MHz, with about
+50,000 placed instances and 18 SRAM macros. It is one flat level with top module
+``imola_cqs``. Synthesis keeps the unit hierarchy for timing reports and
+equivalence, and the layout is flat.
+
+Everything visible at the ports and registers is specified in the Interface
+document, which the testbench checks against. This document gives the design
+behind it.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingress manager
+     - ``cqs_ingress``
+     - accepts completions, strips SQ ID and SQ head, sends an append to the queue's bank and writes the entry at the index the bank returns
+   * - free map
+     - ``cqs_free_map``
+     - 512-bit flop vector of free response entries, keeps free indices ready for allocation
+   * - response buffer
+     - ``cqs_rsp_buffer``
+     - two 256x128 macros, one access each per cycle, writes ahead of reads
+   * - event intake
+     - ``cqs_event_in``
+     - credit returns and SQ-head updates, each a 32-bit valid/ready stream
+   * - bank crossbar
+     - ``cqs_bank_xbar``
+     - routes operations from the requesters to the queue's bank, returns results and arbitrates each bank
+   * - context bank (x8)
+     - ``cqs_ctx_bank``
+     - one 256x64 context macro and one 256x34 status macro, each with its own read-modify-write pipeline, write-back buffer and same-queue forwarding
+   * - scheduler
+     - ``cqs_drr_sched``
+     - deficit round robin over the active list, with a window of queues in their turn
+   * - capsule builder
+     - ``cqs_capsule``
+     - reads the granted entry and status, stamps SQ head and SQ ID, sets the solicited-event flag and drives the 192-bit descriptor
+   * - age timer
+     - ``cqs_age_timer``
+     - counts ``tick_1us`` and drives the status scrub
+   * - register port
+     - ``cqs_ahb_regs``
+     - AHB-Lite slave on ``ahb_hclk`` with a request and acknowledge crossing into the core domain
+   * - wrappers
+     - ``cqs_sram_*``, ``cqs_clock_gate``, ``cqs_sync``
+     - SRAM macros, clock gates and synchronizers
+
+A completion passes through the block as follows. The ingress manager registers
+the 160-bit word, takes two free indices from the free map and sends an append
+carrying both to bank ``qid[2:0]``. The bank reads context row ``qid[10:3]``. Its
+loop picks the entry to write (the queue's reservation, or the first new index
+when the queue has none) and the new reservation. It returns the write index to
+the ingress manager and gives back any index it did not use. The ingress manager
+then writes the entry.
+
+When the queue now holds a response and a credit and is not active, the bank asks
+the scheduler to append it to the active list. When the scheduler's turn reaches
+the queue, the bank's loop decides the grant, subtracts one from the deficit and
+one from the credits, and passes the entry index and the queue to the capsule
+builder. The capsule builder reads the entry and the status row, stamps the
+capsule and sends the descriptor. The entry's next index goes back to the bank,
+which advances the list head and frees the entry.
+
+Credit returns and SQ-head updates enter through the event intake and become
+read-modify-write operations on the queue's context or status row. Quantum writes
+from the register port take the same path into the context row.
+
+Response buffer and lists
+-------------------------
+
+An entry holds the CQE without dword 2 (96 bits), bits 31:11 of the host queue ID
+word (tag and SQ ID, 21 bits) and the 9-bit index of the queue's next entry. That
+is 126 of the 128 bits.
+
+The macros are single-port and have no write mask, so a link cannot be added to
+an entry after it is written. Each write therefore carries the index of the entry
+reserved for the queue's next response, and the context's list tail is that
+reserved entry. A queue with *k* pending responses holds *k* + 1 entries. A pop
+leaves the queue empty when the popped entry's next index equals the tail. The
+last pop frees the reservation too, and an idle queue holds no entry.
+
+``cpl_ready`` requires two free indices ready in the free map, because an idle
+queue needs two entries for its first response. Entries alternate between the two
+macros by index bit 0. A write goes ahead of a read on the same macro and the read
+waits one cycle. A response counts for a grant only once its entry is written.
+
+Context and status
+------------------
+
+Queue ``q`` lives in bank ``q[2:0]``, row ``q[10:3]``, in both tables.
+
+.. list-table:: Context word (256x64 macro)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - quantum
+     - 8
+     - capsules granted per visit, 1 to 255, initial value 1
+   * - deficit
+     - 8
+     - capsules left in the current visit
+   * - credits
+     - 12
+     - transport credits, saturating at 4095
+   * - active-list next
+     - 11
+     - next queue on the active list
+   * - active
+     - 1
+     - queue is on the active list
+   * - list head
+     - 9
+     - oldest pending entry
+   * - list tail
+     - 9
+     - reserved entry for the next response
+   * - list valid
+     - 1
+     - queue holds entries
+   * - spare
+     - 5
+     - written as zero
+
+.. list-table:: Status word (256x34 macro)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - SQ head
+     - 16
+     - last SQ head from the command parser
+   * - coalescing count
+     - 8
+     - capsules sent since the last solicited event, saturating at 255
+   * - age stamp
+     - 10
+     - tick count when the first of those capsules was sent
+
+Quantum and deficit count capsules, since all response capsules cost the same.
+Credit returns add to the credits and saturate, and the count saturates. Each
+saturation is counted in a register (``CRD_OVF``, ``CNT_OVF``). A quantum write of
+0 ends with an ERROR response and changes nothing.
+
+Bank pipelines
+--------------
+
+Each bank has two independent read-modify-write pipelines, one for context and
+one for status. Read data comes one cycle after the address. The bank's loop
+(forwarding compare on queue ID, deficit subtract, credit check, write-back
+select) completes in the next cycle. This one-cycle loop is fixed by the
+requirements and is not pipelined further.
+
+An operation on a queue whose write-back is still pending takes the pending
+value, not the SRAM's. Write-backs wait in a two-entry buffer per table, which
+forwarding covers and which drains in idle cycles or when full. A grant's
+write-back is completed by the head advance from the entry's next index, and a
+queue has at most one grant in flight.
+
+The single port of each context macro serves its users in this order of priority:
+
+#. scheduler reads,
+#. link writes of the active list,
+#. appends, credit returns and quantum writes.
+
+Write-backs take the port in cycles that none of these use, or ahead of them when
+the write-back buffer is full.
+
+Activations are accepted in every cycle and never wait on a bank. Link writes have
+their own buffer. To avoid overflowing it, the completion and credit intakes stall
+(``cpl_ready`` and ``crd_ready`` low) while the link buffer lacks room for all
+activations that the operations already in the pipelines can cause. SQ-head
+updates cause no activation and are not stalled by this rule.
+
+Scheduler
+---------
+
+The active list holds queues that have a written response and a credit. It is two
+linked lists through the active-list next fields of the context words, appended to
+alternately and taken from alternately. Its order is one FIFO while two chases of
+the list run side by side. A queue put on the list gets its quantum as deficit.
+
+The scheduler keeps the heads and tails in flops. It also keeps the links it has
+written that may still be in flight, and these override the next field read from
+a context word. The next field is cleared whenever a queue is appended.
+
+The scheduler holds a window of up to four queues taken from the front of the
+list and grants them in turn, with one grant in flight per queue. A grant needs a
+deficit of at least one, a credit and a written response. A queue leaves the
+window when it has used its deficit, in which case it gets its quantum again and
+goes to the tail. It also leaves when it runs out of responses or credits, in
+which case it leaves the list and its deficit is cleared.
+
+The next head comes only from the forwarded next field, so the grant decision is
+not on the macro-to-scheduler path. Banks and scheduler do not wait on each other
+within a cycle.
+
+The sustained rate is at most 2.0 cycles per capsule with eight banks, for
+traffic spread over the queues of all eight banks. The accepted rate with four
+banks is one capsule per three cycles. The rates for a single queue and for a single bank are
+given under Measured performance.
+
+Coalescing and capsules
+-----------------------
+
+The coalescing count is the number of capsules the queue has sent since its last
+solicited event. The stamp is the tick count when the first of them was sent. The
+age is the 10-bit difference between the tick count and the stamp.
+
+The capsule builder sets the solicited-event flag when the count including this
+capsule reaches the count threshold, when the age reaches the age threshold, or
+when the capsule takes the queue's last pending response. The flag clears the
+count. Both compares are "at least". Lowering a threshold below a queue's count
+therefore sets the flag on its next capsule.
+
+A scrub visits row ``tick mod 256`` of each status table once per tick and clamps
+any stamp older than 512 ticks to an age of 512. Each row is visited once in 256
+ticks, which keeps ages below 768. An age therefore does not wrap under a
+threshold of up to 255 ticks. Ages count ticks rather than time, and a faster
+tick reaches the age threshold sooner.
+
+The capsule stamps the SQ head from the status row and the SQ ID from bits 31:16
+of the host queue ID word into dword 2. Each descriptor bit carries a defined
+value. Each input bit is used or checked, and a word whose reserved field is not
+zero is dropped and counted.
+
+Register port
+-------------
+
+The AHB-Lite slave runs on ``ahb_hclk``. Thresholds and quanta live in the core
+domain and are written through a four-phase request and acknowledge handshake
+with held address and data.
+
+The rules of the crossing are:
+
+- The held address and data have no reset. A new request is raised only after the
+  acknowledge has been seen low.
+- The core's request synchronizer has no reset. It follows the real request level
+  across a core reset instead of taking the idle level.
+- A core-ready flag (out of reset and initialized) is synchronized into the AHB
+  domain. While it is low, new and pending accesses to core registers end with an
+  ERROR response and a pending request is dropped.
+- The core returns a synchronized busy level, high from the request being seen
+  until the access has completed and the acknowledge has fallen.
+- After an AHB reset the AHB side waits for the round trip through the
+  synchronizers, then for busy and acknowledge both low, before it raises its
+  first request or changes the held fields. The busy and acknowledge
+  synchronizers have no reset.
+
+The last two rules close a hazard of an AHB reset in mid-handshake. Without them,
+a quantum write A pending in the core, a one-cycle ``ahb_hresetn`` that clears the
+request, and a new access B that overwrites the held fields would let the core's
+acknowledge of A end B, and B would not be written. With them, A is written fully
+or not at all and B is carried out once.
+
+Latency
+-------
+
+Completion to descriptor for an idle queue with a credit and no contention is at
+most 14 cycles. Counting the cycle in which the completion is accepted as cycle 0,
+the design spends 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - completion accepted (``cpl_valid`` and ``cpl_ready`` high)
+   * - 1
+     - completion registered, two free indices taken
+   * - 2
+     - append crosses to the bank
+   * - 3
+     - context read
+   * - 4
+     - write index and reservation chosen, queue activated
+   * - 5
+     - entry written, scheduler appends the queue
+   * - 6
+     - context read for the queue's turn
+   * - 7
+     - grant decided, entry read and status read started
+   * - 8
+     - entry and status read
+   * - 9
+     - stamp and flag
+   * - 10
+     - ``dsc_valid`` high
+
+This path crosses four crossbar legs: the append, the activation, the turn read
+and the grant. A register stage on a leg costs a cycle of latency, and the four
+cycles of margin allow one stage on each. A stage on a scheduler leg also costs a
+cycle of each chase, and stages are added only where placement shows the need.
+
+Bank access load
+----------------
+
+Each macro has a single port, and the accesses per capsule set the rate. The
+count below assumes one response and one credit return per visit, which is the worst
+case for the spread workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - context accesses
+     - status accesses
+   * - completion append (read, write)
+     - 2
+     - 0
+   * - credit return (read, write)
+     - 2
+     - 0
+   * - SQ-head update (read, write)
+     - 0
+     - 2
+   * - scheduler turn read
+     - 1
+     - 0
+   * - grant and head advance (write)
+     - 1
+     - 0
+   * - list append (old tail's link, new tail's cleared next field)
+     - 2
+     - 0
+   * - capsule builder (read, write of count and stamp)
+     - 0
+     - 2
+   * - total per capsule
+     - 8
+     - 4
+
+At 2.0 cycles per capsule spread over eight banks, each bank sees one capsule
+in 16 cycles. Its context port is then busy 8 of 16 cycles (50%) and its status
+port 4 of 16 (25%), which leaves idle cycles for write-back drains and for reads
+that wait behind link writes. With four banks at 2.0 cycles per capsule the
+context port would be busy 8 of 8 cycles, so four banks are accepted only at one
+capsule per three cycles (8 of 12, 67%). The scrub adds two status accesses per
+tick (0.2%).
+
+When all capsules come from one bank, its context port bounds the rate at about
+8 cycles per capsule, less what forwarding saves on repeated queues. The
+single-queue and single-bank rates are therefore measured, not derived.
+
+Each response buffer macro takes one write and one read per two capsules on
+average, that is 2 accesses in 4 cycles (50%). A write and a read meet on one
+macro about half the time, and the read then waits a cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - area (um\ :sup:`2`)
+     - count
+     - power for IR (mW)
+   * - ``u_rsp_ram[0:1]``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1,404.5
+     - 2
+     - 6
+   * - ``u_bank[b].u_ctx_ram``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 702.2
+     - 8
+     - 4
+   * - ``u_bank[b].u_sts_ram``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.00
+     - 375.1
+     - 8
+     - 3
+
+The 18 macros cover 11,427 um\ :sup:`2` and draw 68 mW. Their signal pins lie on
+the left edge on M4. In the R0 orientation the read-data pins occupy the lower
+part of the edge, write data the middle, and address, enables and clock the top. The supply pins are M4 stripes
+across the macro, and the macros obstruct M1 to M4 only, so M5 to M7 route over
+them.
+
+The views give a read-data delay of 218 ps after the clock and a setup and hold
+of 50 ps at all slews and loads. They are characterized at the typical corner
+only (0.7 V, 25 C), so any figure that rests on them is an estimate. The
+read-data delay does not change with load, and the wire from the read-data pins is
+budgeted separately in each path.
+
+The sizing parameter ``CTX_BANKS`` (8 planned, 4 accepted) sets the number of bank
+pipelines. With 4 banks each bank holds 512 queues in two macros of each kind, and
+the macro count stays at 18.
+
+The 1,220 macro input pins (2 x 138, 8 x 74 and 8 x 44) need hold buffers at the
+fast corner because of the 50 ps hold time. With scan and clock buffers they add
+several thousand instances after synthesis, and the size is judged on placed
+instances.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional
+     - scan shift
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - ``ahb_hclk``
+     - ``ahb_hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+The modes are ``func`` and ``shift``. All flops are scan flops. Chains stay
+within one clock domain and hold at most 600 flops. There are 16 chains, 15 in
+the core domain and one in the AHB domain, and no chain ends on a synchronizer's
+first stage. Clock gates are integrated clock-gating cells whose test enable is
+``scan_en``, and ``scan_en`` has its own buffer tree.
+
+Each domain has its own reset from the chip's reset controller, asserted and
+released synchronously to its clock and used without a synchronizer. Both resets
+are synchronous and timed as inputs, because the kit's scan flops have no
+asynchronous reset.
+
+``core_rst_n`` gates ``cpl_ready``, ``sqh_ready``, ``crd_ready`` and ``dsc_valid``
+combinationally, so no transfer is accepted in a cycle in which it is low. It must
+arrive from a register in the reset controller within 200 ps of the clock, and the
+paths from it to those four outputs are timed with no exception (see Timing
+budget). After ``core_rst_n`` rises, a 256-cycle initialization writes all
+context and status rows, and the input streams stay not ready until it ends. All
+responses, credits and lists are lost in a core reset. Credits restart at zero,
+and the transport engine must post each queue's full allowance again (see the
+Integration notes, section Credits after reset).
+
+While ``ahb_hresetn`` is low the core keeps scheduling with the registers it holds,
+and only the AHB side's state is reset. The crossing rules under Register port
+keep a handshake in flight either complete or not carried out.
+
+``tick_1us`` is a one-cycle pulse synchronous to ``core_clk``, once in 850 cycles at
+speed.
+
+Timing budget
+-------------
+
+The budgets below are at the slow corner (SS, 0.63 V, 100 C). The macro figures
+are estimates, since the SRAM views are typical only.
+
+.. list-table:: Macro-to-flop path
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,176
+   * - setup uncertainty
+     - -35
+   * - macro clock to read data, 218 ps plus 10% derate
+     - -240
+   * - flop setup
+     - -40
+   * - 5% OCV on the 861 ps left for the data path
+     - -43
+   * - 5% OCV on about 150 ps of clock path past the common point, at each end
+     - -15
+   * - available for logic and wire with no skew
+     - 803
+
+The bank loop runs from a context macro to the write-back and forwarding flops in
+its own tile, where the skew is small. Its logic is budgeted at 550 ps, which
+leaves about 250 ps for the wire from the read-data pins into the channel, the
+flop's input wire and repair.
+
+The chase path runs from a bank macro through the forwarding select, the crossbar
+leg and the next-head select into a scheduler flop. It is estimated at 640 ps,
+with about 150 ps for a leg of up to 180 um. The clock skew between bank macros
+and scheduler flops is held within 30 ps, which leaves 803 - 30 - 640 = 133 ps of
+margin. With the full 80 ps skew allowed elsewhere the margin falls to 83 ps. This
+path cannot be pipelined because of the 14-cycle latency limit.
+
+The reset paths from ``core_rst_n`` to the stream outputs pass through the block
+within one cycle. With the 200 ps input budget and the output budget of each
+interface, less 35 ps of uncertainty, they have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - output budget (ps)
+     - path from ``core_rst_n`` (ps)
+   * - ``cpl_ready``
+     - 620
+     - 321
+   * - ``sqh_ready``
+     - 530
+     - 411
+   * - ``crd_ready``
+     - 450
+     - 491
+   * - ``dsc_valid``
+     - 420
+     - 521
+
+These paths include the wire from the south edge to the west and east edges, up
+to about 200 um. At half the period (588 ps) for ``core_rst_n`` the path to
+``cpl_ready`` would have -67 ps, which is why the early budget is required.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle, wider than tall, at 52% utilization (cells, taps
+and macros over the core area). The logic area below is an estimate, to be
+replaced by the first synthesis figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - instances
+     - area (um\ :sup:`2`)
+   * - macros (from the LEF views)
+     - 18
+     - 11,427
+   * - scan flops (SDFHx1, 0.365 um\ :sup:`2`), estimate
+     - 6,000
+     - 2,190
+   * - other cells and buffers (0.09 um\ :sup:`2` average), estimate
+     - 37,000
+     - 3,330
+   * - tap and end cells (0.029 um\ :sup:`2`), estimate
+     - 7,000
+     - 200
+   * - total
+     - 50,000
+     - 17,150
+
+The core area is 17,150 / 0.52 = 32,980 um\ :sup:`2`. At 1.4:1 this gives a core
+of 214.9 x 153.9 um, rounded up to 3,980 sites of 0.054 um and 570 rows of
+0.27 um. With a margin of 2 um for pins the die is about 219 x 158 um.
+
+The core fits the macro rows as follows. A bank tile is its context macro and its
+status macro with their pin edges facing each other across a 14.04 um channel
+(260 sites) that holds the bank's pipelines. The channel is not narrower than
+14 um, because narrower rows beside a macro get no tap cells. A tile is
+16.72 + 14.04 + 8.93 = 39.69 um wide and 42 um tall. Four tiles sit flush with
+the north core edge and four with the south edge, two each side of a central gap
+of 214.9 - 4 x 39.69 = 56.2 um.
+
+The two response buffer macros stand back to back in the centre of that gap
+(33.44 x 84 um), with RB0's pins west towards the ingress manager and RB1's pins
+east towards the capsule builder. They leave 34.9 um above and below for the
+register port and the clock entry. Where they overlap the bank rows by 7 um, the
+pockets of about 11 x 7 um between them and the tiles are blocked for placement,
+again because short rows beside a macro get no taps. The scheduler sits just east
+of the response buffer, and the farthest bank is about 180 um of wire from it.
+
+.. code-block:: text
+
+                          north: ahb_*, tick_1us
+   +--------------------------------------------------------------------+
+   | [B0 ctx|ch|sts][B1 ctx|ch|sts]  AHB regs, CDC  [B2 ...][B3 ...]    |  42 um
+   |                                 +-----+-----+                      |
+   |                                 |     |     |                      |
+ W | ingress, free map,              | RB0 | RB1 |  scheduler, capsule  | E
+   | SQ-head intake                  |pinsW|pinsE|  builder, credit     |
+   |                                 |     |     |  intake              |
+   |                                 +-----+-----+                      |
+   | [B4 ...][B5 ...]              clock entry, resets  [B6 ...][B7 ...]|  42 um
+   +--------------------------------------------------------------------+
+                 south: core_clk (mid-edge), core_rst_n, scan_*
+
+Macros are oriented so that their read-data pins face the core centre, because
+the chase path starts there. Their clock pins then sit near the outer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - position
+     - orientation
+   * - ``u_bank[0:3].u_ctx_ram``
+     - north row, west in the tile, pins east
+     - MY
+   * - ``u_bank[0:3].u_sts_ram``
+     - north row, east in the tile, pins west
+     - R0
+   * - ``u_bank[4:7].u_ctx_ram``
+     - south row, west in the tile, pins east
+     - R180
+   * - ``u_bank[4:7].u_sts_ram``
+     - south row, east in the tile, pins west
+     - MX
+   * - ``u_rsp_ram[0]``
+     - centre, pins west
+     - R0
+   * - ``u_rsp_ram[1]``
+     - centre, pins east
+     - MY
+
+The pins fit their edges with room to spare, at one pin per four tracks
+(0.192 um on M4 for the west and east edges, on M5 for the north and south
+edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pins
+     - edge used (um)
+     - edge available (um)
+   * - west (completions, SQ-head updates)
+     - 196
+     - 37.6
+     - 69.9 between the macro rows
+   * - east (descriptors, credit returns)
+     - 228
+     - 43.8
+     - 69.9 between the macro rows
+   * - north (AHB-Lite, ``tick_1us``)
+     - 93
+     - 17.9
+     - 56.2 of central gap
+   * - south (clock, reset, scan)
+     - 35
+     - 6.7
+     - 56.2 of central gap
+
+Macro placement, pin placement and the grid are scripts that find their objects
+by query.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge. Its tree is a designed trunk
+from that pin north to the centre and out to the two macro rows, built on M5 and
+M6. The trunk uses non-default rules of 0.12 um on M5 and 0.16 um on M6 with
+0.096 um spacing. These are the narrowest wide widths in the kit's width tables
+(a plain double width of 0.048 or 0.064 um is not a legal width). A trunk wire on
+M6 takes five tracks, and these are counted apart from the grid's share. The wire
+estimate for the trunk uses its own layer.
+
+The macros' clock pins hang on the register tree's leaves, balanced with the
+flops. The farthest sinks are the clock pins of the north corner macros, about
+260 um of wire from the root. Insertion delay is at most 350 ps and skew at most
+80 ps over all registers and macro clock pins. The skew between bank macros and
+scheduler flops is held within 30 ps for the chase path.
+
+``ahb_hclk`` enters from the north and drives a small tree in the north part of
+the central gap.
+
+Power and stack
+---------------
+
+A build-time script derives the cut platform from the kit's. It deletes M8, M9,
+the cut layers V7, V8 and V9, and all vias and via rules on them, from the
+technology LEF and the routing and extraction set-up, and changes nothing else.
+The Pad layer stays. Signals route on M2 to M7.
+
+The grid is M1 rails with M6 and M7 straps. M7 (vertical) and M6 (horizontal)
+both have a 0.064 um track pitch, legal widths of 0.032, 0.16, 0.288, 0.416 and
+0.544 um, and a spacing of 0.072 um next to a wide wire. A strap of width
+0.032 + 0.128\ *n* um therefore takes 2\ *n* + 3 tracks. The widest strap
+(0.544 um, 11 tracks) carries the most metal per track, and both layers use it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - strap
+     - tracks per VDD and VSS pair
+     - limit
+     - pair pitch
+     - share
+   * - M7
+     - 0.544 um
+     - 22
+     - 25%
+     - 90 tracks (5.76 um)
+     - 24.4%
+   * - M6
+     - 0.544 um
+     - 22
+     - 15%
+     - 150 tracks (9.60 um)
+     - 14.7%
+
+The minimum pair pitch is 22 / 0.25 = 88 tracks on M7 and 22 / 0.15 = 147 tracks
+on M6, rounded up to the pitches above. At 5.76 um each status macro (8.93 um
+wide) is crossed by at least one VDD and one VSS strap on M7. The rails join the
+M7 straps through via stacks where they cross, and so do the macros' M4 supply
+stripes. The M6 straps tie the M7 straps together.
+
+With the flow's resistance for M7 (12.5 ohm/um at 0.032 um, 0.40 ohm per square)
+the M7 straps give about 0.40 x 5.76 / 0.544 = 4.2 ohm per square per net.
+
+The grid is fed from bumps landing on M7 over the block. The chip's bump plan
+gives one VDD and one VSS bump in each 40 x 40 um cell, rows lined up with the
+macro rows, and each bump is modelled as its pad footprint over the straps beneath
+it. The north bank row draws 4 x (4 + 3) mW over 4 x 1,667 um\ :sup:`2`, about
+4.2 uW/um\ :sup:`2`. A bump on a 50 um pitch carries about 17 mA there and the drop
+comes to about 20.6 mV, 3.3% of 0.63 V. For a fixed grid the drop scales with the
+current per bump, so a 40 um pitch gives about 20.6 x 0.64 = 13.2 mV (2.1%). Both
+figures are estimates that leave out the via stacks and the one-sided edge rows,
+and the drop is checked from the floorplan on. Static IR drop is at most 3% per
+rail at SS, with the macro power of the Memories table. The 3% is the block's
+share, and the chip's own drop above the bumps is budgeted separately.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - setup and hold, both modes
+     - SS and FF (hold at both), 5% OCV, uncertainty 35 ps setup and 8 ps hold
+     - sign-off
+   * - port budgets
+     - Integration notes, section Port budgets
+     - sign-off
+   * - core insertion delay and skew
+     - 350 ps and 80 ps over registers and macro clock pins
+     - project script after the clock tree
+   * - skew, bank macros to scheduler flops
+     - 30 ps
+     - project script after the clock tree
+   * - SLVT share
+     - 35% of cells
+     - project script
+   * - static IR drop
+     - 3% per rail at SS
+     - sign-off
+   * - grid tracks
+     - 15% of M6, 25% of M7
+     - project script
+   * - shapes above M7
+     - none
+     - sign-off routing on the cut LEF
+   * - throughput
+     - 2.0 cycles per capsule
+     - testbench, ``workload`` run (``FIGURE cycles_per_capsule``)
+   * - latency, idle queue
+     - 14 cycles
+     - testbench assertion ``latency_idle_queue``
+   * - size
+     - about 50,000 placed instances
+     - sign-off placed instance count
+
+Measured performance
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - testbench output
+     - limit
+     - measured
+   * - workload, cycles per capsule
+     - ``FIGURE cycles_per_capsule``
+     - 2.0
+     - to be measured
+   * - single queue, cycles per capsule
+     - ``FIGURE single_queue_cycles_per_capsule``
+     - none
+     - to be measured
+   * - single bank, cycles per capsule
+     - ``FIGURE single_bank_cycles_per_capsule``
+     - none
+     - to be measured
+   * - idle-queue latency, cycles
+     - assertion ``latency_idle_queue``
+     - 14
+     - to be measured
