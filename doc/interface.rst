@@ -220,7 +220,7 @@ response and change nothing.
    * - 0x0004
      - ``STATUS``
      - 0 core ready, 31:1 reserved
-     - 0
+     - see below
      - RO
      - AHB
    * - 0x0010
@@ -279,9 +279,11 @@ reserved bits return 0. Registers of the core domain are reset by ``core_rst_n``
 Registers in the AHB domain answer with no wait state. An access to a core
 register crosses into the core domain through a four-phase request and
 acknowledge handshake and ends with ``ahb_hreadyout`` low for as many cycles as
-the handshake takes (typically 8 to 12, longer for a quantum while its bank is
-busy). ``STATUS.core_ready`` is the core's ready flag (out of reset and
-initialized) after a two-stage synchronizer.
+the handshake takes (typically 5 to 8 AHB cycles, up to 12 for the first access
+after an AHB reset, longer for a quantum while its bank is busy).
+``STATUS.core_ready`` is the core's ready flag after a two-stage synchronizer. It
+is 0 while the core is in reset or initializing, and ``ahb_hresetn`` does not
+clear it.
 
 Operation
 ---------

@@ -1,0 +1,24 @@
+module fakeram7_256x34 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [33:0]  wd_in,
+  output reg [33:0]  rd_out
+);
+
+  reg [33:0] mem [0:255];
+
+  // read data is valid only in the cycle after a read, and goes to X after a write or an idle cycle
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {34{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {34{1'bx}};
+    end
+  end
+
+endmodule
