@@ -1,0 +1,72 @@
+include = "signoff/imola_cqs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/imola_cqs.v"
+def = "build/flow/results/asap7/imola_cqs/base/6_final.def"
+gds = "build/flow/results/asap7/imola_cqs/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/imola_cqs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# cut stack: the derived technology LEF with the kit's cell LEFs
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+# The extraction rules number layers by routing level, so the kit's own set
+# would give Pad the tables of M8. Every corner takes the derived set.
+[[corner]]
+name = "SS"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["macros/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# ports without an interface budget: half the period of their clock
+[[timing.port]]
+name = ["tick_1us", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# core_rst_n gates the readies combinationally, so it gets 200 ps in place of
+# half the period, and the reset controller drives it from a register
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+# scan shift: every port gets half the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
