@@ -57,7 +57,10 @@ Streams
 
 The four streams use valid/ready. A transfer takes place in a cycle in which both
 valid and ready are high. Valid, once raised, stays high with the data unchanged
-until the transfer. Ready may rise and fall in any cycle, and may depend on valid.
+until the transfer. Ready may rise and fall in any cycle. The block's readies and
+``dsc_valid`` come from registers, gated only by ``core_rst_n``, and depend on no
+valid or ready input in the same cycle. ``dsc_ready`` may depend on
+``dsc_valid``.
 
 .. list-table::
    :header-rows: 1
