@@ -1,0 +1,61 @@
+# design
+export DESIGN_NAME = imola_cqs
+export DESIGN_NICKNAME = imola_cqs
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TILE_CHANNEL = 14
+export BUFFER_CLEARANCE = 6
+export MACRO_PLACE_HALO = 2 2
+
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+export TAP_ROW_MIN_WIDTH = 5
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_straps.tcl
+export PDN_BUMP_PITCH = 40
+export PDN_VDD_OFFSET = 10
+export PDN_M6_PAIRS = 5
+export PDN_M6_WIDTH = 0.288
+export PDN_M7_PAIRS = 7
+export PDN_M7_WIDTH = 0.416
+
+# place
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 15 ahb_hclk 1
+export SCAN_MAX_LENGTH = 600
+export SCAN_SYNC_FIRST_STAGE = *_sync.sample*
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R A Y
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

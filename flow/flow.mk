@@ -1,0 +1,121 @@
+FLOW_BUILD ?= $(abspath $(or $(BUILD),build))/flow
+FLOW_PLATFORM ?= $(abspath $(or $(PLATFORM_DIR),build/platform/asap7_m7))
+FLOW_NETLIST ?= $(abspath $(or $(SYNTH_NETLIST),build/synth/imola_cqs.v))
+FLOW_SDC ?= $(abspath $(or $(SYNTH_SDC),constraints/imola_cqs.sdc))
+FLOW_THREADS ?= 8
+
+flow_config := $(CURDIR)/flow/config.mk
+flow_results := $(FLOW_BUILD)/results/asap7/imola_cqs/base
+flow_objects := $(FLOW_BUILD)/objects/asap7/imola_cqs/base
+flow_router = $(or $(PNR_EXE),$(error PNR_EXE is not set, include tools/tools.mk))
+flow_viewer = $(or $(OPENROAD_GUI_EXE),$(error OPENROAD_GUI_EXE is not set, include tools/tools.mk))
+
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(FLOW_BUILD) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	OPENROAD_EXE=$(flow_router) NUM_CORES=$(FLOW_THREADS) \
+	SDC_FILE=$(FLOW_SDC) SYNTH_NETLIST_FILES=$(FLOW_NETLIST)
+
+.PHONY: floorplan place check-floorplan check-floorplan-case place-congestion floorplan-image place-image
+
+floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.def
+place: $(flow_results)/3_place.odb $(flow_results)/3_place.def
+
+CI_FLOW_TARGETS = place check-floorplan check-floorplan-case
+EARLY_LAYOUT = $(flow_results)/3_place.def
+
+# settings by stage
+# each section of config.mk has a stamp that changes only with its text, so
+# a placement setting restarts the flow at placement, and the inputs named
+# above have a stamp of their own
+$(flow_objects)/%.settings: $(flow_config)
+	@mkdir -p $(@D)
+	@awk '/^# /{section=$$2} section=="$*"' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(flow_objects)/inputs.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FLOW_PLATFORM) $(FLOW_NETLIST) $(FLOW_SDC)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(flow_objects)/vars.tcl: $(flow_config) $(flow_objects)/inputs.settings
+	$(flow_orfs) vars
+
+# netlist and constraints
+$(flow_results)/1_2_yosys.v: $(FLOW_NETLIST) $(flow_objects)/inputs.settings
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(flow_results)/1_2_yosys.sdc: $(FLOW_SDC) $(flow_objects)/inputs.settings
+	@mkdir -p $(@D)
+	cp $< $@
+
+# stages, each saved as a database
+define flow_stage
+$(flow_results)/$(1).odb: $(2)
+	$$(flow_orfs) do-$(1)
+endef
+
+$(eval $(call flow_stage,1_synth,$(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc $(PLATFORM_OK)))
+$(eval $(call flow_stage,2_1_floorplan,$(flow_results)/1_synth.odb \
+	$(flow_objects)/design.settings $(flow_objects)/floorplan.settings \
+	flow/floorplan.tcl flow/scan_swap.tcl))
+$(eval $(call flow_stage,2_2_floorplan_macro,$(flow_results)/2_1_floorplan.odb flow/macro_place.tcl))
+$(eval $(call flow_stage,2_3_floorplan_tapcell,$(flow_results)/2_2_floorplan_macro.odb flow/tapcell.tcl))
+$(eval $(call flow_stage,2_4_floorplan_pdn,$(flow_results)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_straps.tcl))
+$(eval $(call flow_stage,2_floorplan,$(flow_results)/2_4_floorplan_pdn.odb))
+$(eval $(call flow_stage,3_1_place_gp_skip_io,$(flow_results)/2_floorplan.odb \
+	$(flow_objects)/place.settings flow/scan_stitch.tcl))
+$(eval $(call flow_stage,3_2_place_iop,$(flow_results)/3_1_place_gp_skip_io.odb flow/pins.tcl))
+$(eval $(call flow_stage,3_3_place_gp,$(flow_results)/3_2_place_iop.odb))
+$(eval $(call flow_stage,3_4_place_resized,$(flow_results)/3_3_place_gp.odb))
+$(eval $(call flow_stage,3_5_place_dp,$(flow_results)/3_4_place_resized.odb))
+$(eval $(call flow_stage,3_place,$(flow_results)/3_5_place_dp.odb))
+
+$(flow_results)/2_floorplan.odb: $(flow_results)/2_floorplan.sdc
+$(flow_results)/2_floorplan.sdc: $(flow_results)/2_1_floorplan.odb
+	$(flow_orfs) do-2_floorplan.sdc
+
+$(flow_results)/3_place.odb: $(flow_results)/3_place.sdc
+$(flow_results)/3_place.sdc: $(flow_results)/2_floorplan.sdc
+	$(flow_orfs) do-3_place.sdc
+
+# layouts for other tools
+$(flow_results)/%.def: $(flow_results)/%.odb
+	FLOW_DATABASE=$< FLOW_DEF=$@ $(flow_router) -no_init -exit flow/write_def.tcl
+
+# checks and pictures
+flow_check = CHECK_SETTINGS=$(flow_objects)/vars.tcl $(flow_router) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/3_place.odb $(flow_objects)/vars.tcl
+	CHECK_STAGE=floorplan CHECK_DESIGN=$(flow_results)/2_floorplan.odb $(flow_check)
+	CHECK_STAGE=place CHECK_DESIGN=$(flow_results)/3_place.odb $(flow_check)
+
+# the check must fail on a placed design with known faults, naming each
+check-floorplan-case: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl
+	! CHECK_STAGE=place CHECK_DESIGN=$< CHECK_CASE=tests/cases/check_floorplan_faults.tcl \
+	  $(flow_check) > $(FLOW_BUILD)/check_floorplan_case.log
+	while read -r item; do \
+	  grep -q "^FAIL $$item " $(FLOW_BUILD)/check_floorplan_case.log || { echo "not caught: $$item"; exit 1; }; \
+	done < tests/cases/check_floorplan_faults.expected
+
+# global route of the placed design, for its overflow only
+place-congestion: $(FLOW_BUILD)/3_place_congestion.log
+
+$(FLOW_BUILD)/3_place_congestion.log: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl
+	FLOW_SETTINGS=$(flow_objects)/vars.tcl FLOW_DATABASE=$< FLOW_REPORT=$(FLOW_BUILD)/3_place_congestion.rpt \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/congestion.tcl > $@.new
+	mv $@.new $@
+
+place-image: $(FLOW_BUILD)/3_place.png
+floorplan-image: $(FLOW_BUILD)/2_floorplan.png
+
+# the viewer leaves out cells narrower than a pixel, so the picture is drawn
+# wide and then scaled down
+$(FLOW_BUILD)/%.png: $(flow_results)/%.def $(flow_objects)/vars.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(@:.png=_full.png) FLOW_IMAGE_WIDTH=1200 \
+	  FLOW_SETTINGS=$(flow_objects)/vars.tcl \
+	  $(flow_viewer) -no_init -exit flow/picture.tcl
+	convert $(@:.png=_full.png) -resize 800x -colors 32 PNG8:$@
+	rm $(@:.png=_full.png)

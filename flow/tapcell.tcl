@@ -1,0 +1,9 @@
+# row pieces narrower than TAP_ROW_MIN_WIDTH are dropped, because a slit
+# between two macro halos can lie under no strap of one supply net
+tapcell \
+  -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width $::env(TAP_ROW_MIN_WIDTH)
