@@ -101,6 +101,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -1,4 +1,4 @@
-include = "signoff/imola_cqs.limits.toml"
+include = ["signoff/imola_cqs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

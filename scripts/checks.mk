@@ -1,0 +1,132 @@
+# layout under test
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_RESULTS ?= $(BUILD)/flow/results/asap7/$(TOP)/base
+CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+SOURCES_DEF ?= $(CHECK_RESULTS)/2_floorplan.def
+SOURCES_TOML ?= signoff/power_sources.toml
+
+# the kit has one set of extraction rules, so the final SPEF serves every
+# corner unless a corner is given its own
+CHECK_SPEF_SS ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_SPEF_TT ?= $(CHECK_SPEF_SS)
+CHECK_SPEF_FF ?= $(CHECK_SPEF_SS)
+
+# before the clock tree is routed, CHECK_ESTIMATE=1 takes the wires from the
+# placement and CHECK_NO_TREE=1 lets the grid check pass without a trunk
+CHECK_ESTIMATE ?= 0
+CHECK_NO_TREE ?= 0
+
+# platform views
+CHECK_PLATFORM ?= $(PLATFORM_DIR)
+CHECK_MACROS ?= $(MACROS)
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL SRAM,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
+check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+    $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+CHECK_SDC ?= constraints/func.sdc constraints/$(TOP).sdc
+CHECK_CORNERS := SS TT FF
+
+CHECK_OPENROAD ?= openroad
+CHECK_THREADS ?= 4
+check_openroad = CHECK_LEFS="$(CHECK_LEFS)" $(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
+check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# a check passes only when its script exits 0 and its last line says PASS,
+# which a crash or an early exit can't fake
+check_pattern = ^(FIGURE|NOTE|PASS|FAIL|check_)
+check_verdict = status=$$?; grep -E '$(check_pattern)' $(1); \
+    if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -q ': PASS$$'; then tail -3 $(1) | grep -v -E '$(check_pattern)'; false; fi
+
+.PHONY: own-checks own-checks-selftest power-sources check-sources check-vt check-vt-netlist check-grid check-size \
+    $(addprefix check-clock-,$(CHECK_CORNERS))
+
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	$(check_make) -k $(addprefix check-clock-,$(CHECK_CORNERS)) check-vt check-vt-netlist check-grid check-size check-sources
+
+# clock insertion delay and skew, one corner a session
+$(addprefix check-clock-,$(CHECK_CORNERS)): check-clock-%:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_CORNER=$* CHECK_LIBS="$(call check_libs,$*)" \
+	  CHECK_SDC="$(CHECK_SDC)" CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl \
+	  $(check_openroad) scripts/check_clock.tcl > $(CHECK_DIR)/clock_$*.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/clock_$*.log)
+
+# SLVT share, in the layout and in its netlist
+check-vt:
+	@mkdir -p $(CHECK_DIR)
+	@tclsh scripts/check_vt.tcl $(CHECK_DEF) > $(CHECK_DIR)/vt.log 2>&1; $(call check_verdict,$(CHECK_DIR)/vt.log)
+
+check-vt-netlist:
+	@mkdir -p $(CHECK_DIR)
+	@tclsh scripts/check_vt.tcl $(CHECK_NETLIST) > $(CHECK_DIR)/vt_netlist.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/vt_netlist.log)
+
+# grid and clock trunk tracks on M6 and M7
+check-grid:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_NO_TREE=$(CHECK_NO_TREE) \
+	  $(check_openroad) scripts/check_grid.tcl > $(CHECK_DIR)/grid.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/grid.log)
+
+# die and core aspect, utilization
+check-size:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) $(check_openroad) scripts/check_size.tcl > $(CHECK_DIR)/size.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/size.log)
+
+# bump feed points for the IR drop analysis, made from the floorplan
+power-sources:
+	CHECK_DEF=$(SOURCES_DEF) SOURCES_TOML=$(SOURCES_TOML) $(check_openroad) scripts/power_sources.tcl
+
+# the committed feed points must still lie on the final straps, so they are
+# made again from the final layout and compared without the comment lines
+check-sources:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) SOURCES_TOML=$(CHECK_DIR)/power_sources.toml \
+	  $(check_openroad) scripts/power_sources.tcl > $(CHECK_DIR)/sources.log 2>&1; \
+	  status=$$?; grep -v '^#' $(SOURCES_TOML) > $(CHECK_DIR)/sources.committed; \
+	  grep -v '^#' $(CHECK_DIR)/power_sources.toml > $(CHECK_DIR)/sources.final; \
+	  if [ $$status -ne 0 ]; then echo "check_sources: FAIL"; \
+	  elif cmp -s $(CHECK_DIR)/sources.committed $(CHECK_DIR)/sources.final; then echo "check_sources: PASS"; \
+	  else echo "NOTE $(SOURCES_TOML) differs from the points made from $(CHECK_DEF)"; echo "check_sources: FAIL"; \
+	  fi >> $(CHECK_DIR)/sources.log; \
+	  $(call check_verdict,$(CHECK_DIR)/sources.log)
+
+# each check must fail on a bad input made from a good one, with the line
+# that tests/cases/own_checks.expected gives
+SELFTEST_DEF ?= $(CHECK_DEF)
+SELFTEST_NETLIST ?= $(CHECK_NETLIST)
+SELFTEST_SPEF ?= $(CHECK_SPEF_SS)
+SELFTEST_SOURCES_DEF ?= $(SOURCES_DEF)
+case_dir = $(CHECK_DIR)/cases
+
+own-checks-selftest:
+	@mkdir -p $(case_dir)
+	@echo "making the bad inputs in $(case_dir)"
+	@tclsh tests/cases/slvt_heavy.tcl $(SELFTEST_DEF) $(case_dir)/slvt_heavy.def
+	@tclsh tests/cases/cut_file.tcl $(SELFTEST_DEF) $(case_dir)/cut.def
+	@tclsh tests/cases/cut_file.tcl $(SELFTEST_NETLIST) $(case_dir)/cut.v
+	@tclsh tests/cases/tall_die.tcl $(SELFTEST_DEF) $(case_dir)/tall_die.def
+	@CASE_IN=$(SELFTEST_DEF) CASE_OUT=$(case_dir)/double_m7_straps.def \
+	  $(check_openroad) tests/cases/double_m7_straps.tcl > $(case_dir)/double_m7_straps.log 2>&1 \
+	  || { tail -3 $(case_dir)/double_m7_straps.log; false; }
+	@CASE_IN=$(SELFTEST_DEF) CASE_OUT=$(case_dir)/late_bank_clock.def \
+	  $(check_openroad) tests/cases/late_bank_clock.tcl > $(case_dir)/late_bank_clock.log 2>&1 \
+	  || { tail -3 $(case_dir)/late_bank_clock.log; false; }
+	@CASE_IN=$(SELFTEST_SOURCES_DEF) CASE_OUT=$(case_dir)/bump_without_strap.def \
+	  $(check_openroad) tests/cases/bump_without_strap.tcl > $(case_dir)/bump_without_strap.log 2>&1 \
+	  || { tail -3 $(case_dir)/bump_without_strap.log; false; }
+	@while read -r target input expected; do \
+	  log=$(case_dir)/$$target.$$input.log; \
+	  if $(check_make) $$target CHECK_DEF=$(case_dir)/$$input CHECK_NETLIST=$(case_dir)/$$input \
+	      CHECK_SPEF_SS=$(SELFTEST_SPEF) CHECK_DIR=$(case_dir)/$$target > $$log 2>&1; then \
+	    echo "not caught: $$target passed on $$input"; exit 1; \
+	  fi; \
+	  grep -q "^$$expected" $$log || { echo "not caught: $$target on $$input lacks '$$expected'"; exit 1; }; \
+	  echo "caught: $$target on $$input: $$(grep -m1 "^$$expected" $$log)"; \
+	done < tests/cases/own_checks.expected
