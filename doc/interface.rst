@@ -298,8 +298,11 @@ Completions
 free entries ready for the next completion, and the scheduler's link buffer has
 room for every activation that the operations in flight can cause.
 ``crd_ready`` can fall for the last reason too. A queue with *k* pending responses
-holds *k* + 1 of the 512 entries and an idle queue holds none, so the buffer holds
-at most 511 responses, and 256 idle queues that each take one response fill it.
+holds *k* + 1 of the 512 entries and an idle queue holds none. A completion
+needs two free entries, so one queue holds at most 510 responses, and 256 idle
+queues that each take one response fill the buffer. A response counts as
+written, for scheduling and for the more-pending bit, at most 64 cycles after
+its completion was accepted.
 Responses of one queue leave in the order in which their completions were
 accepted.
 
@@ -312,17 +315,18 @@ becomes eligible joins the tail of the active list with its quantum as deficit.
 Each grant sends one capsule and takes one from the deficit and one credit. A
 queue whose deficit reaches zero while still eligible gets its quantum again and
 goes to the tail. A queue that runs out of responses or credits leaves the list
-and its deficit is cleared. So, over any interval in which a set of queues stays
-eligible, each of them sends its quantum in every round, within one round.
+and its deficit is cleared. Over any interval in which two queues stay
+eligible, the numbers of capsules they send, each divided by its quantum,
+differ by at most 2.
 
 With eight context banks and traffic spread over the queues of every bank, the
 block sustains one descriptor every 2.0 cycles or better when ``dsc_ready`` is
 high. The rates for a single queue and for a single bank are measured by the
 testbench and given in the specification.
 
-Credits start at zero after every core reset. Credit returns add to a queue's
-credits and saturate at 4095, and a return that saturates counts in
-``CRD_OVF``. After each core reset the transport engine must discard every
+Credits start at zero after every core reset. A credit return adds to its queue's
+credits at most 64 cycles after it is accepted, and credits saturate at 4095. A
+return that would take them past 4095 counts in ``CRD_OVF``. After each core reset the transport engine must discard every
 credit return still outstanding and post each queue's full allowance on the
 credit port. Without credits no descriptor is sent, and once the buffer is full
 completions stall.
@@ -391,7 +395,7 @@ Crossing and reset of one domain
    * - event
      - outcome
    * - core reset while an AHB access to a core register waits
-     - the access ends with ERROR once ``STATUS.core_ready`` reads 0 in the AHB domain, and the register is not written after the reset
+     - the access ends with ERROR once ``STATUS.core_ready`` reads 0 in the AHB domain, and the register is not written after the reset; an access that the core finished before the reset reached it may end OKAY
    * - core reset while no access is pending
      - accesses to core registers end with ERROR until ``STATUS.core_ready`` is 1; AHB-domain registers answer as usual
    * - AHB reset in the middle of an access to a core register
