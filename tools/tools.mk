@@ -79,3 +79,10 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then exit 1; fi; \
 	done
 	touch $@
+
+# The layout hooks in flow/ pass these on to laypnr: a bound on the skew of
+# each clock tree, and a few commands of its own for the steps after
+# placement.
+export CTS_TOOL_ARGS := -max_skew 20
+export LAYOUT_TOOL_TCL := $(CURDIR)/tools/layout.tcl
+export ROUTE_TOOL_TCL := $(CURDIR)/tools/route.tcl
