@@ -59,3 +59,25 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# cts
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_RULE = M5 0.12 0.096 M6 0.16 0.096
+export CTS_TRUNK_LAYERS = M5-M6
+export CTS_TAP_OFFSET = 30
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MACRO_CLOCK_PIN = clk
+export CTS_MACRO_CELL = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -13,12 +13,16 @@ flow_viewer = $(or $(OPENROAD_GUI_EXE),$(error OPENROAD_GUI_EXE is not set, incl
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(flow_config) WORK_HOME=$(FLOW_BUILD) PLATFORM_DIR=$(FLOW_PLATFORM) \
 	OPENROAD_EXE=$(flow_router) NUM_CORES=$(FLOW_THREADS) \
-	SDC_FILE=$(FLOW_SDC) SYNTH_NETLIST_FILES=$(FLOW_NETLIST)
+	SDC_FILE=$(FLOW_SDC) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) TIMING_SDC=$(FLOW_SDC)
 
-.PHONY: floorplan place check-floorplan check-floorplan-case place-congestion floorplan-image place-image
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-case place-congestion \
+	floorplan-image place-image final-image
 
 floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.def
 place: $(flow_results)/3_place.odb $(flow_results)/3_place.def
+cts: $(flow_results)/4_cts.odb $(flow_results)/4_cts.def
+route: $(flow_results)/5_route.odb
+final: $(flow_results)/6_final.def $(flow_results)/6_final.v $(flow_results)/6_final.gds
 
 CI_FLOW_TARGETS = place check-floorplan check-floorplan-case
 EARLY_LAYOUT = $(flow_results)/3_place.def
@@ -73,6 +77,16 @@ $(eval $(call flow_stage,3_4_place_resized,$(flow_results)/3_3_place_gp.odb))
 $(eval $(call flow_stage,3_5_place_dp,$(flow_results)/3_4_place_resized.odb))
 $(eval $(call flow_stage,3_place,$(flow_results)/3_5_place_dp.odb))
 
+$(eval $(call flow_stage,4_1_cts,$(flow_results)/3_place.odb $(flow_objects)/cts.settings \
+	flow/cts_trunk.tcl flow/cts_repair.tcl $(FLOW_SDC) $(LAYOUT_TOOL_TCL)))
+$(eval $(call flow_stage,4_cts,$(flow_results)/4_1_cts.odb))
+$(eval $(call flow_stage,5_1_grt,$(flow_results)/4_cts.odb $(flow_objects)/route.settings flow/route_layers.tcl \
+	$(ROUTE_TOOL_TCL)))
+$(eval $(call flow_stage,5_2_route,$(flow_results)/5_1_grt.odb flow/route_fill.tcl $(ROUTE_TOOL_TCL)))
+$(eval $(call flow_stage,5_3_fillcell,$(flow_results)/5_2_route.odb))
+$(eval $(call flow_stage,5_route,$(flow_results)/5_3_fillcell.odb))
+$(eval $(call flow_stage,6_1_fill,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_objects)/final.settings))
+
 $(flow_results)/2_floorplan.odb: $(flow_results)/2_floorplan.sdc
 $(flow_results)/2_floorplan.sdc: $(flow_results)/2_1_floorplan.odb
 	$(flow_orfs) do-2_floorplan.sdc
@@ -80,6 +94,25 @@ $(flow_results)/2_floorplan.sdc: $(flow_results)/2_1_floorplan.odb
 $(flow_results)/3_place.odb: $(flow_results)/3_place.sdc
 $(flow_results)/3_place.sdc: $(flow_results)/2_floorplan.sdc
 	$(flow_orfs) do-3_place.sdc
+
+# the tree step writes its constraints itself, with the port delays
+# against the built tree
+$(flow_results)/4_cts.sdc: $(flow_results)/4_1_cts.odb
+
+$(flow_results)/5_route.sdc: $(flow_results)/5_1_grt.odb
+	$(flow_orfs) do-5_route.sdc
+
+$(flow_results)/6_1_fill.sdc: $(flow_results)/5_route.sdc
+	$(flow_orfs) do-6_1_fill.sdc do-6_final.sdc
+
+# the final report writes the DEF, the netlist and the SPEF before the
+# timing of flow/final_timing.tcl, and the GDS is streamed from the DEF
+$(flow_results)/6_final.v $(flow_results)/6_final.spef: $(flow_results)/6_final.def
+$(flow_results)/6_final.def: $(flow_results)/6_1_fill.odb $(flow_results)/6_1_fill.sdc flow/final_timing.tcl
+	$(flow_orfs) do-6_report
+
+$(flow_results)/6_final.gds: $(flow_results)/6_final.def
+	$(flow_orfs) do-gds
 
 # layouts for other tools
 $(flow_results)/%.def: $(flow_results)/%.odb
@@ -109,6 +142,7 @@ $(FLOW_BUILD)/3_place_congestion.log: $(flow_results)/3_place.odb $(flow_objects
 	mv $@.new $@
 
 place-image: $(FLOW_BUILD)/3_place.png
+final-image: $(FLOW_BUILD)/6_final.png
 floorplan-image: $(FLOW_BUILD)/2_floorplan.png
 
 # the viewer leaves out cells narrower than a pixel, so the picture is drawn
