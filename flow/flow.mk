@@ -24,7 +24,7 @@ cts: $(flow_results)/4_cts.odb $(flow_results)/4_cts.def
 route: $(flow_results)/5_route.odb
 final: $(flow_results)/6_final.def $(flow_results)/6_final.v $(flow_results)/6_final.gds
 
-CI_FLOW_TARGETS = place check-floorplan check-floorplan-case
+CI_FLOW_TARGETS = place check-floorplan check-floorplan-case check-place check-place-case
 EARLY_LAYOUT = $(flow_results)/3_place.def
 
 # settings by stage
@@ -153,3 +153,26 @@ $(FLOW_BUILD)/%.png: $(flow_results)/%.def $(flow_objects)/vars.tcl
 	  $(flow_viewer) -no_init -exit flow/picture.tcl
 	convert $(@:.png=_full.png) -resize 800x -colors 32 PNG8:$@
 	rm $(@:.png=_full.png)
+
+# The placed design must be fully constrained, with legal macros and every
+# supply pin on one grid, and the constraints must read without a warning.
+check-place: $(FLOW_BUILD)/check_place.log
+
+$(FLOW_BUILD)/check_place.log: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl flow/check_place.tcl $(FLOW_SDC)
+	CHECK_SETTINGS=$(flow_objects)/vars.tcl CHECK_DESIGN=$< CHECK_SDC=$(FLOW_SDC) \
+	  $(flow_router) -no_init -exit flow/check_place.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@sed -n '/^constraints: begin/,/^constraints: end/p' $@.new | grep -E 'WARNING|ERROR' && { echo "constraint warnings above"; exit 1; } || true
+	@grep -E '^(ok|FAIL) ' $@.new
+	mv $@.new $@
+
+# the same check must fail on a placed design with a cut supply pin, a macro
+# moved outside the core and descriptor delays on a port name that matches nothing
+check-place-case: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl flow/check_place.tcl
+	sed 's/get_ports {dsc_valid dsc_data\[\*\]}/get_ports dsc_missing/' $(FLOW_SDC) > $(FLOW_BUILD)/check_place_case.sdc
+	! CHECK_SETTINGS=$(flow_objects)/vars.tcl CHECK_DESIGN=$< CHECK_SDC=$(FLOW_BUILD)/check_place_case.sdc \
+	  CHECK_CASE=tests/cases/check_place_faults.tcl \
+	  $(flow_router) -no_init -exit flow/check_place.tcl > $(FLOW_BUILD)/check_place_case.log 2>&1
+	grep -q 'not found' $(FLOW_BUILD)/check_place_case.log
+	grep -q '^FAIL illegal macros' $(FLOW_BUILD)/check_place_case.log
+	grep -q '^FAIL unconnected supply pins' $(FLOW_BUILD)/check_place_case.log
+	grep -q '^FAIL constrained endpoints' $(FLOW_BUILD)/check_place_case.log
