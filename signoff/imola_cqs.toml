@@ -70,3 +70,27 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# AHB to core handshake: levels through two-flop synchronizers each way, the
+# held fields qualified by the synchronized request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_busy", "u_xbar.init_active"]
+reason = "request, acknowledge, core-busy and core-ready levels of the register handshake, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_word", "u_regs.hold_write", "u_regs.hold_wdata"]
+to = ["u_regs.cmd_word", "u_regs.cmd_write", "u_regs.cmd_wdata"]
+reason = "held address and data, loaded before the request rises and copied into the core when the synchronized request starts a command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_regs.read_data"]
+reason = "read data held by the core until the request falls, taken on the AHB side when the synchronized acknowledge ends the access"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave serves single transfers, so NONSEQ and SEQ are taken alike and htrans[1] alone tells a transfer from IDLE and BUSY"
