@@ -247,6 +247,14 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - ages of 300 ticks, and of 700 and 1,100 ticks that the scrub must clamp to between 512 and 767
      - Coalescing
    * - ``+test=races``
+     - ``link_lands_after_requeue``
+     - queue 0 (quantum 2) and queue 8 in bank 0, queue 1 in bank 1, and six more queues of bank 1 (9 to 49) that fill the window while ``dsc_ready`` is low. Queue 1 takes two completions for two credits, the second 0, 4 or 8 cycles after ``dsc_ready`` rises, and queue 8's completion follows it by 0 to 12 cycles. Every response must leave once and in order, and queues 0, 1 and 8 must each send one more response afterwards
+     - Where requests meet, Protocol models (first counterexample)
+   * -
+     - ``append_in_chase_cycle``
+     - the inputs of the second counterexample on queues 8, 1 and 0, behind the same six queues, with ``dsc_ready`` rising at queue 8's second completion. Queue 1's and queue 0's completions are each placed 0 to 8 cycles after it, in all 81 pairs, and the three queues must each send one more response afterwards
+     - Where requests meet, Protocol models (second counterexample)
+   * -
      - ``back_to_back_one_queue``
      - 200 completions in a row to one queue being granted, then in every bank 40 completions in a row with SQ-head updates to the same queue and to three idle queues of the bank, two queues of one bank alternating, and completions with credit returns on one queue
      - Where requests meet, Design review 1
@@ -264,7 +272,7 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - Where requests meet
    * -
      - ``quantum_races_traffic``
-     - two queues with 160 responses each and quanta 4 and 1, then 1 and 4 written during the traffic, six queues with quantum 1 in six banks and in one bank, and eight queues of which one has quantum 4. Over the stretch in which the queues stay eligible, the capsules each has sent divided by its quantum may differ by at most two rounds
+     - two queues with 160 responses each and quanta 4 and 1, then 1 and 4 written during the traffic, six queues with quantum 1 in six banks and in one bank, eight queues of which one has quantum 4, and eight queues with quantum 3, one in each bank, so that every bank grants from its head advances. Over the stretch in which the queues stay eligible, the capsules each has sent divided by its quantum may differ by at most two rounds
      - Scheduling, Where requests meet
    * -
      - ``new_queue_first_visit``
@@ -272,7 +280,7 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - Scheduling, Design review 4
    * - ``+test=link_storm``
      - ``link_storm``
-     - with ``dsc_ready`` low behind 8 eligible queues, 100 queues of one bank hold a response and no credit and 100 more a credit and no response, then credits go to the first group and completions to the second in the same cycles. All 216 responses must leave once ``dsc_ready`` rises. Done in bank 0, in bank 5, and with both groups spread over all banks
+     - with ``dsc_ready`` low behind 8 eligible queues, 100 queues of one bank hold a response and no credit and 100 more a credit and no response, then credits go to the first group and completions to the second in the same cycles. All 216 responses must leave once ``dsc_ready`` rises. Done in bank 0, in bank 5, and with both groups spread over all banks. A fourth round spreads the groups again with ``dsc_ready`` high, while eight queues with 20 responses each requeue and the groups join one pair every four cycles, so that a completion, a credit return and a requeue can activate queues in the same cycle
      - Design review 5
 
 Sign-off allows 40 s for all runs together, since the netlist simulations and
