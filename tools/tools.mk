@@ -80,6 +80,12 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	done
 	touch $@
 
+# gate-level runs of a laid-out netlist for the own checks, with
+# GATE_SIM_LIBRARIES as cell and macro models and no timing:
+# $(call gate_sim,TOP,FILES,INCLUDE FOLDERS)
+gate_sim = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps \
+    $(addprefix -v ,$(GATE_SIM_LIBRARIES)) $(addprefix +incdir+,$(3)) $(2) --top $(1)
+
 # The layout hooks in flow/ pass these on to laypnr: a bound on the skew of
 # each clock tree, and a few commands of its own for the steps after
 # placement.
