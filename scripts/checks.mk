@@ -42,11 +42,12 @@ check_verdict = status=$$?; grep -E '$(check_pattern)' $(1); \
     if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -q ': PASS$$'; then tail -3 $(1) | grep -v -E '$(check_pattern)'; false; fi
 
 .PHONY: own-checks own-checks-selftest power-sources check-sources check-vt check-vt-netlist check-grid check-size \
-    $(addprefix check-clock-,$(CHECK_CORNERS))
+    check-scan-shift $(addprefix check-clock-,$(CHECK_CORNERS))
 
 own-checks:
 	@mkdir -p $(CHECK_DIR)
-	$(check_make) -k $(addprefix check-clock-,$(CHECK_CORNERS)) check-vt check-vt-netlist check-grid check-size check-sources
+	$(check_make) -k $(addprefix check-clock-,$(CHECK_CORNERS)) check-vt check-vt-netlist check-grid check-size check-sources \
+	  check-scan-shift
 
 # clock insertion delay and skew, one corner a session
 $(addprefix check-clock-,$(CHECK_CORNERS)): check-clock-%:
@@ -97,6 +98,33 @@ check-sources:
 	  fi >> $(CHECK_DIR)/sources.log; \
 	  $(call check_verdict,$(CHECK_DIR)/sources.log)
 
+# gate-level runs of the final netlist, with cell models for every Vt made
+# from the kit's RVT models
+CELL_MODELS := $(BUILD)/cell_models/asap7_cells.v
+KIT_CELL_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+GATE_SIM_LIBRARIES = $(CELL_MODELS) $(MACRO_MODELS)
+SIM_TIME_LIMIT ?= 900
+
+$(CELL_MODELS): scripts/cell_models.tcl $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@tclsh scripts/cell_models.tcl $@ $(KIT_CELL_MODELS)
+
+# a run that the simulator does not finish leaves no verdict of its own
+sim_failed = { echo "NOTE the simulator ended with exit code $$?, messages in $(1)"; echo "$(2): FAIL"; false; }
+
+# the chains are traced in the layout and the netlist is shifted by the
+# table of lengths, clocks and polarity that the trace writes, so that a
+# netlist that differs from the layout fails
+check-scan-shift: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_shift
+	@rm -f $(CHECK_DIR)/scan_shift/scan_chains.svh
+	@{ CHECK_DEF=$(CHECK_DEF) SCAN_CHAINS_SVH=$(CHECK_DIR)/scan_shift/scan_chains.svh \
+	    $(check_openroad) scripts/scan_chains.tcl && \
+	  timeout $(SIM_TIME_LIMIT) $(call gate_sim,scan_shift_tb,$(CHECK_NETLIST) tb/scan_shift_tb.sv,$(CHECK_DIR)/scan_shift) \
+	    2> $(CHECK_DIR)/scan_shift/sim.err \
+	  || $(call sim_failed,$(CHECK_DIR)/scan_shift/sim.err,check_scan_shift); } > $(CHECK_DIR)/scan_shift.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/scan_shift.log)
+
 # each check must fail on a bad input made from a good one, with the line
 # that tests/cases/own_checks.expected gives
 SELFTEST_DEF ?= $(CHECK_DEF)
@@ -121,9 +149,12 @@ own-checks-selftest:
 	@CASE_IN=$(SELFTEST_SOURCES_DEF) CASE_OUT=$(case_dir)/bump_without_strap.def \
 	  $(check_openroad) tests/cases/bump_without_strap.tcl > $(case_dir)/bump_without_strap.log 2>&1 \
 	  || { tail -3 $(case_dir)/bump_without_strap.log; false; }
+	@tclsh tests/cases/break_chain.tcl swap $(SELFTEST_NETLIST) $(case_dir)/swapped_chain.v
+	@tclsh tests/cases/break_chain.tcl cut $(SELFTEST_NETLIST) $(case_dir)/cut_chain.v
 	@while read -r target input expected; do \
 	  log=$(case_dir)/$$target.$$input.log; \
-	  if $(check_make) $$target CHECK_DEF=$(case_dir)/$$input CHECK_NETLIST=$(case_dir)/$$input \
+	  case $$input in *.v) layout=CHECK_NETLIST;; *) layout=CHECK_DEF;; esac; \
+	  if $(check_make) $$target $$layout=$(case_dir)/$$input \
 	      CHECK_SPEF_SS=$(SELFTEST_SPEF) CHECK_DIR=$(case_dir)/$$target > $$log 2>&1; then \
 	    echo "not caught: $$target passed on $$input"; exit 1; \
 	  fi; \
