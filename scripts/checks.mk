@@ -42,12 +42,12 @@ check_verdict = status=$$?; grep -E '$(check_pattern)' $(1); \
     if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -q ': PASS$$'; then tail -3 $(1) | grep -v -E '$(check_pattern)'; false; fi
 
 .PHONY: own-checks own-checks-selftest power-sources check-sources check-vt check-vt-netlist check-grid check-size \
-    check-scan-shift $(addprefix check-clock-,$(CHECK_CORNERS))
+    check-scan-shift check-four-state $(addprefix check-clock-,$(CHECK_CORNERS))
 
 own-checks:
 	@mkdir -p $(CHECK_DIR)
 	$(check_make) -k $(addprefix check-clock-,$(CHECK_CORNERS)) check-vt check-vt-netlist check-grid check-size check-sources \
-	  check-scan-shift
+	  check-scan-shift check-four-state
 
 # clock insertion delay and skew, one corner a session
 $(addprefix check-clock-,$(CHECK_CORNERS)): check-clock-%:
@@ -125,6 +125,14 @@ check-scan-shift: $(CELL_MODELS)
 	  || $(call sim_failed,$(CHECK_DIR)/scan_shift/sim.err,check_scan_shift); } > $(CHECK_DIR)/scan_shift.log 2>&1; \
 	  $(call check_verdict,$(CHECK_DIR)/scan_shift.log)
 
+# no control output unknown from reset on, every register starting at X
+check-four-state: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/four_state
+	@{ timeout $(SIM_TIME_LIMIT) $(call gate_sim,four_state_tb,$(CHECK_NETLIST) tb/four_state_tb.sv) \
+	    2> $(CHECK_DIR)/four_state/sim.err \
+	  || $(call sim_failed,$(CHECK_DIR)/four_state/sim.err,check_four_state); } > $(CHECK_DIR)/four_state.log 2>&1; \
+	  $(call check_verdict,$(CHECK_DIR)/four_state.log)
+
 # each check must fail on a bad input made from a good one, with the line
 # that tests/cases/own_checks.expected gives
 SELFTEST_DEF ?= $(CHECK_DEF)
@@ -151,6 +159,7 @@ own-checks-selftest:
 	  || { tail -3 $(case_dir)/bump_without_strap.log; false; }
 	@tclsh tests/cases/break_chain.tcl swap $(SELFTEST_NETLIST) $(case_dir)/swapped_chain.v
 	@tclsh tests/cases/break_chain.tcl cut $(SELFTEST_NETLIST) $(case_dir)/cut_chain.v
+	@tclsh tests/cases/drop_reset.tcl $(SELFTEST_NETLIST) $(case_dir)/dsc_valid_without_reset.v
 	@while read -r target input expected; do \
 	  log=$(case_dir)/$$target.$$input.log; \
 	  case $$input in *.v) layout=CHECK_NETLIST;; *) layout=CHECK_DEF;; esac; \
