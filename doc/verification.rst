@@ -299,3 +299,124 @@ Limits of the testbench
 - ``CRD_OVF``, ``CNT_OVF``, ``CPL_DROP`` and ``CRD_DROP`` are not driven to
   0xFFFF.
 - Scan ports are held at 0. Scan is checked by its own shift simulation.
+
+Gate-level checks of the final netlist
+--------------------------------------
+
+Two simulations of the final netlist belong to the project's own checks and
+run in ``make own-checks``. Both use the kit's cell models without timing, and
+the macro models in ``macros/``. The LVT and SLVT cells take the function of
+their RVT twins, because the kit has models of its RVT cells only. On the
+final layout the scan shift check takes about 7 s with its trace, and the
+four-state run about 2 s.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are first traced in the final layout (``scripts/scan_chains.tcl``),
+from each ``scan_in`` port through the scan input of one flop after another to
+a ``scan_out`` port, passing buffers and inverters. The trace fails when a net
+leads to no scan input or to more than one, when a chain reaches a flop twice or
+ends at the output of another chain, and when the flops of one chain are
+clocked from different ports. Every scan flop must lie on a chain, and every
+flop must be a scan flop. For each chain the trace gives its clock, the number
+of shift cycles and whether it inverts. Each flop has only an inverting output,
+so a chain inverts when it holds an odd number of flops and inverters.
+
+The testbench ``scan_shift_tb`` shifts the netlist by that table. ``scan_en`` is
+high, both resets are released and every other input is 0. Each clock runs at
+100 MHz while the other is stopped, so that a chain with a flop of the other
+domain fails. A random bit enters each chain a quarter cycle after each rising
+edge. The bit at ``scan_out`` at the same point must equal, or for an inverting
+chain be the inverse of, the bit that entered one shift length earlier. The
+first 128 such bits of every chain are compared, and an unknown bit counts as a
+mismatch. Because the table comes from the layout and the shift from the
+netlist, a netlist that does not match the layout fails.
+
+The layout built from commit af1f920 has these chains, and every one shifts
+without a mismatch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - shift cycles
+     - polarity
+   * - 0 to 14
+     - ``core_clk``
+     - 491
+     - 491
+     - inverted
+   * - 15
+     - ``ahb_hclk``
+     - 80
+     - 80
+     - not inverted
+
+Four-state run after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``four_state_tb`` starts the netlist with every register and
+memory word unknown. Both clocks run at their functional periods with the
+offset of the main testbench, ``scan_en`` is low, and both resets are asserted
+from time 0 for eight ``core_clk`` cycles. Each is then released after a
+falling edge of its own clock. The inputs stay idle: no valid, the AHB port
+unselected with ``ahb_hready`` high, and ``dsc_ready`` low for 200 cycles and
+then high.
+
+From the third reset cycle until 400 cycles after the release, ``cpl_ready``,
+``sqh_ready``, ``crd_ready`` and ``dsc_valid`` are sampled on every falling edge
+of ``core_clk``, and ``ahb_hreadyout`` and ``ahb_hresp`` on every falling edge
+of ``ahb_hclk``. Any X or Z fails the check. The check also fails when the scan
+outputs are known at time 0, because the registers then did not start unknown.
+
+On the same layout no sample of the 2,012 was unknown, and ``cpl_ready`` rose
+in cycle *R* + 256. ``dsc_data`` stays unknown in all 192 bits while
+``dsc_valid`` is low, which the Interface document allows (Descriptor word).
+
+Bad inputs
+~~~~~~~~~~
+
+``make own-checks-selftest`` makes these inputs from the final netlist and
+layout, and each must fail its check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - scan shift
+     - the scan inputs of two flops that follow each other are swapped, which
+       leaves one flop on a loop of its own (``tests/cases/break_chain.tcl``)
+     - 71 of 128 bits wrong on chain 13
+   * - scan shift
+     - the scan input of one flop is left open
+     - 128 of 128 bits wrong on chain 13
+   * - scan shift
+     - the DEF is cut short
+     - the trace fails
+   * - four-state
+     - the reset input of the gate before the register behind ``dsc_valid`` is
+       tied to its inactive level (``tests/cases/drop_reset.tcl``)
+     - 201 unknown samples of ``dsc_valid``, until ``dsc_ready`` rises
+   * - four-state
+     - the netlist is cut short
+     - the simulator stops with an error
+
+Limits of the gate-level checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only shift is simulated. Capture through the functional input of the scan
+  flops is not, and the shift runs without delays, so hold on the short
+  scan paths rests on the sign-off timing of the ``shift`` mode.
+- The trace knows the kit's buffers and inverters by name. A scan path through
+  any other cell fails the trace rather than passing it.
+- The trace is not compared with the chains that placement meant to stitch,
+  because the flow writes no chain report.
+- The four-state run covers reset and idle inputs only. Unknown values under
+  traffic, for example from a memory read before a write, are left to the
+  gate-level runs of the main testbench at sign-off, which start from random
+  states rather than from X.
