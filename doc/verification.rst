@@ -148,7 +148,7 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - covers
    * - ``+test=workload``
      - ``workload``
-     - 5,800 completions over 256 queues, 32 in each bank, with 48 credits each returned as descriptors leave, SQ-head updates and a tick every 850 cycles. The rate is measured over 4,000 descriptors after 1,000, and printed as ``FIGURE cycles_per_capsule``
+     - 5,800 completions over 256 queues, 32 in each bank, with 48 credits each returned as descriptors leave, SQ-head updates and a tick every 850 cycles. The rate is measured over 4,000 descriptors after 1,000, printed as ``FIGURE cycles_per_capsule``, and fails above 2.0 cycles per capsule
      - Scheduling (sustained rate), power activity
    * - ``+test=single_queue``
      - ``one_response_one_descriptor``
@@ -158,6 +158,10 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - ``single_queue``
      - one queue with quantum 255 and 4,000 credits, then 32 queues of one bank, each at full completion rate, printed as ``FIGURE single_queue_cycles_per_capsule`` and ``FIGURE single_bank_cycles_per_capsule``
      - Scheduling (measured rates)
+   * -
+     - ``mixed_quanta``
+     - 3,000 completions over 64 queues, 8 in each bank, with quanta 1 to 4 and 48 credits each returned as descriptors leave. The rate is measured over 2,000 descriptors after 500, printed as ``FIGURE mixed_quanta_cycles_per_capsule``, and fails above 2.0 cycles per capsule. A visit then holds its window slot over several grants
+     - Scheduling (sustained rate)
    * - ``+test=random +seed=1``
      - ``random``
      - 12,000 cycles of mixed traffic over 40 queues, of which one in each bank takes a third, and random others: bursts, SQ-head updates, credit returns of 0 to 4, words with a reserved field set, random ``CNT_THRESH``, ``AGE_THRESH`` and quanta each read back, other reads and erroneous accesses, ticks every 32 to 120 cycles
@@ -278,21 +282,124 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - ``new_queue_first_visit``
      - a queue that becomes eligible beside a queue with quantum 16 is served before that queue sends 20 more capsules, and an idle queue's latency
      - Scheduling, Design review 4
+   * -
+     - ``append_behind_bank_stream``
+     - six queues of bank 1 with 30 responses each are streamed, and a seventh queue of the bank with a credit takes one completion. Since that response counts as written 64 cycles after its acceptance, no queue of the stream may send more than two capsules presented from 96 cycles after the acceptance until the new queue's descriptor. Repeated in bank 6
+     - Completions (write bound), Scheduling
    * - ``+test=link_storm``
      - ``link_storm``
-     - with ``dsc_ready`` low behind 8 eligible queues, 100 queues of one bank hold a response and no credit and 100 more a credit and no response, then credits go to the first group and completions to the second in the same cycles. All 216 responses must leave once ``dsc_ready`` rises. Done in bank 0, in bank 5, and with both groups spread over all banks. A fourth round spreads the groups again with ``dsc_ready`` high, while eight queues with 20 responses each requeue and the groups join one pair every four cycles, so that a completion, a credit return and a requeue can activate queues in the same cycle
+     - with ``dsc_ready`` low behind 8 eligible queues, 100 queues of one bank hold a response and no credit and 100 more a credit and no response, then credits go to the first group and completions to the second in the same cycles. All 216 responses must leave once ``dsc_ready`` rises. Done in bank 0, in bank 5, and with both groups spread over all banks. A fourth round spreads the groups again with ``dsc_ready`` high, while eight queues with 20 responses each requeue and the groups join one pair every four cycles, so that a completion, a credit return and a requeue can activate queues in the same cycle. A fifth round repeats the fourth on its idle queues, with the requeued queues taken below 1024 (one in each bank), because the requeue is the third activation of such a cycle and its queue number becomes a list tail
      - Design review 5
 
 Sign-off allows 40 s for all runs together, since the netlist simulations and
-the mutant check repeat them. The ten runs take about 3 s in Verilator at the
-default period.
+the mutant check repeat them. The ten runs take 2.8 s in Verilator at the
+default period (0.7 s for the longest, ``races`` and ``limits``), after a build of
+about two minutes. Verilator measures 1.751 cycles per capsule for the workload
+and 1.710 with mixed quanta, the simulator 1.741 and 1.731.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 single-bit mutants over all modules and 20
+more in control logic, and counts one as caught when a run fails or hangs. The
+bars are 85% and 70%. The group takes about 230 s, most of it for building the
+mutated bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - before the cases below (commit af1f920)
+     - 24 of 30 (80%)
+     - 14 of 20 (70%)
+   * - with them (commit b3d4607)
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+
+Both runs drew the same mutants, and set aside numbers 9 and 12 (a response
+buffer write enable and a status macro address bit) by the check's own rule.
+Three survivors of the first run are caught now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 40 22
+
+   * - mutant
+     - place
+     - change
+     - caught by
+   * - 1
+     - ``cqs_drr_sched``, list tail select
+     - bit 10 of the second of three activations held at 1 when it becomes the tail of a live list
+     - ``link_storm``, fifth round
+   * - 8
+     - ``cqs_ingress``, append wait count
+     - the count never advances, so an append never becomes urgent and waits while its bank grants back to back
+     - ``append_behind_bank_stream``
+   * - 28
+     - ``cqs_ctx_bank``, bank 3 loop result
+     - a head advance reports to window slot 0 instead of its own, so the slot of a visit with quantum 2 or more is never freed
+     - ``mixed_quanta`` (the scheduler stops)
+
+The nine survivors below change no port behaviour that the Interface document
+defines. Six cannot change any port at all, and three change only the cycle in
+which something happens inside the block, where the Interface document leaves
+the timing free. The check could not prove them within its time limit, so they
+stay in the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - mutant
+     - place
+     - change, and why no port shows it
+   * - 0
+     - ``cqs_ctx_bank``, bank 4 status stage row
+     - Bit 2 of the held row is inverted in every cycle that starts no status operation. The row is loaded afresh when an operation starts and is used for forwarding and write-back only in the next cycle. In idle cycles the wrong row can only change which of the two held write-backs drains first. Their rows differ and both are forwarded until written, so every read returns the same data.
+   * - 5
+     - ``cqs_bank_xbar``, quantum wait flag
+     - The flag is read inverted, also on its own hold path, so it toggles while idle. A quantum operation is offered in every other cycle until taken, and again in the one or two cycles before its result arrives. A repeated write writes the same value, and a repeated read ends after the request has fallen and is ignored. Only the wait states of the access and the bank's port use can change.
+   * - 21
+     - ``cqs_ctx_bank``, bank 6 stage argument
+     - The argument is loaded from the offered operation in every cycle without a grant read, whether the bank takes the operation or not. It is read only while the stage is valid, in the cycle after an operation was taken, and then holds the same value as before.
+   * - 93
+     - ``cqs_ctx_bank``, bank 3 status drain
+     - Status write-backs never drain in idle cycles, only when the buffer is full and a new write misses it. Both held entries are forwarded, so reads are unchanged and only the cycle of the macro write moves. With the change in all eight banks every run passes, and the rates move by less than 1%.
+   * - 94
+     - ``cqs_drr_sched``, link send register
+     - A link write that the bank does not take in its first cycle is withdrawn and offered again a cycle later. Links land later, and until then the scheduler's own copy overrides the next field it reads. With the change every run passes, at 1.762 and 1.709 cycles per capsule.
+   * - 95
+     - ``cqs_bank_xbar``, status port turn
+     - The turn between capsule and SQ-head operations on one status port is set in every cycle from the last pick, not only when both were waiting and one was taken. Neither kind waits more than a cycle or two. The order between them is the bank's choice.
+   * - 101
+     - ``cqs_ahb_regs``, read data register
+     - The register is reloaded from the core's read value in every cycle except the one in which a core access finishes. That value changes only with the core's acknowledge, at least two AHB cycles before the finish, so every read data phase still ends with the same data. ``ahb_hrdata`` differs only in cycles in which no read data phase ends, where AHB-Lite gives it no meaning.
+   * - 104
+     - ``cqs_bank_xbar``, status port turn, bank 7
+     - The turn changes only when the port refuses both kinds, so while both are taken the same kind keeps priority, and after reset that is the SQ-head update. A continuous stream of SQ-head updates to queues of bank 7 can then hold back every capsule of bank 7 and, because descriptors leave in grant order, every descriptor. The Interface document bounds neither that delay nor the share between the two kinds, so no case can fail it (see Limits of the testbench).
+   * - 105
+     - ``cqs_bank_xbar``, initialization row
+     - Bit 3 of the row counter is read inverted, also by its own increment. The counter then visits the 256 rows in another order and still reaches 0xFF in cycle *R* + 255, so the core becomes ready in cycle *R* + 256 as before. No transfer is accepted during initialization, so no port can see the order.
 
 Limits of the testbench
 -----------------------
 
 - The order between queues is checked only as the deficit-round-robin share in
-  ``quantum_races_traffic``, with two and with eight queues. No other case checks
+  ``quantum_races_traffic``, with two and with eight queues, and for a queue
+  joining a streaming bank in ``append_behind_bank_stream``. No other case checks
   which eligible queue goes next.
+- The 64-cycle write bound is checked exactly only in
+  ``append_behind_bank_stream``. Elsewhere the more-pending check allows 128
+  cycles, because the cycle in which a grant is decided is not seen at the ports.
+- Nothing bounds how long SQ-head updates to one bank can hold back its capsules,
+  so a stream of updates to one bank that stops every descriptor would pass
+  (mutant 104). The Interface document would need a bound, such as capsules and
+  SQ-head updates on one bank being served in turn.
+- The latency of a quantum access and the cycle of a bank's internal writes are
+  not checked beyond the AHB time-out, so mutants 5, 93 and 94 survive.
 - Near 4,095 credits, a credit return that races a grant may or may not
   saturate. The cases keep such returns apart from grants, so ``CRD_OVF`` is
   checked only where the order is fixed.
