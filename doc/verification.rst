@@ -384,6 +384,15 @@ stay in the count.
      - ``cqs_bank_xbar``, initialization row
      - Bit 3 of the row counter is read inverted, also by its own increment. The counter then visits the 256 rows in another order and still reaches 0xFF in cycle *R* + 255, so the core becomes ready in cycle *R* + 256 as before. No transfer is accepted during initialization, so no port can see the order.
 
+A second draw of the same check (seed 2) on commit b3d4607 catches 27 of 30
+(90%) and 19 of 20 (95%), after proving two more equivalent. Its four survivors
+are of the same kinds: a quantum operation offered again while it is in flight,
+the status port turn of bank 2, the quantum urgency count starting at 2 instead
+of 0, and the core copying the held AHB address and data in every cycle rather
+than when a command starts. The held fields change only once the core has
+finished and dropped its busy level, so the copy is the same in simulation, and
+only the crossing check can judge the last one.
+
 Limits of the testbench
 -----------------------
 
