@@ -94,8 +94,21 @@ CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
 
 ci: $$(CI_FLOW_TARGETS) equiv $$(EARLY_LAYOUT)
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(EARLY_LAYOUT) --out $(BUILD)/signoff/early
+
+# sign-off: the whole command on the final layout, then the project's own
+# checks on the same layout, which run even when the command fails
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: final bench
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  exit $$status
 
 FORCE:
 
