@@ -555,4 +555,59 @@ module cqs_drr_sched
     end
   end
 
+`ifndef SYNTHESIS
+  // These checks stay out of synthesis, which would keep their history register.
+  // A queue must not be activated while a link from it can still land, because the
+  // link would overwrite the next field that the activation cleared. A chase must
+  // see every link from its queue, in the link buffer or in the context word.
+  logic [2:0]   activated;
+  queue_t [2:0] activated_queue;
+  logic [2:0]   activated_link;
+  logic [1:0]   chase_open;
+  logic [1:0]   chase_link_waits;
+  logic [1:0]   chase_link_new;
+  logic         landed_last;
+  queue_t       landed_from;
+
+  assign activated = {advance_result.valid & advance_result.activate,
+                      credit_result.valid & credit_result.activate,
+                      append_result.valid & append_result.activate};
+  assign activated_queue = {advance_result.queue, credit_result.queue, append_result.queue};
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      activated_link[j] = (link_sending & (sending_live | link_ack) & (link_send_from == activated_queue[j]))
+                        | (landed_last & (landed_from == activated_queue[j]));
+      for (int e = 0; e < LINK_ENTRIES; e++)
+        activated_link[j] = activated_link[j] | (link_valid[e] & (link_from[e] == activated_queue[j]));
+    end
+    for (int k = 0; k < 2; k++) begin
+      chase_open[k] = list_live[k] & !list_known[k];
+      chase_link_waits[k] = 1'b0;
+      chase_link_new[k] = 1'b0;
+      for (int e = 0; e < LINK_ENTRIES; e++)
+        chase_link_waits[k] = chase_link_waits[k] | (link_valid[e] & (link_from[e] == list_from[k]));
+      for (int c = 0; c < 4; c++)
+        chase_link_new[k] = chase_link_new[k] | (new_link[c] & (new_from[c] == list_from[k]));
+    end
+  end
+
+  // a link taken in one cycle runs through its loop after an operation taken the cycle before
+  always_ff @(posedge core_clk) begin
+    landed_last <= core_rst_n & link_done;
+    landed_from <= link_send_from;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(|(activated & activated_link)))
+        else $error("queue activated while a link from it can still land");
+      assert (!(|(chase_open & chase_link_new)))
+        else $error("link written from a queue whose chase is open");
+      assert (!(|(chase_hit & ~list_override & chase_link_waits)))
+        else $error("chase took a next field while a link from its queue waits");
+    end
+  end
+`endif
+
 endmodule
