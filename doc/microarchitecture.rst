@@ -191,6 +191,11 @@ forced drain or an urgent operation is refused. The buffer merges a result into 
 row, so a row is never held twice and a grant's write-back is usually completed by
 the head advance that follows it.
 
+Head advances go ahead of link writes, and a bank takes head advances, appends and
+credit returns while a link for it waits. A waiting link cannot land after its
+queue is activated, because the scheduler removes it when it takes the queue
+(section Chase and links).
+
 Stages
 ~~~~~~
 
@@ -324,15 +329,37 @@ Chase and links
 
 After a queue is taken, the list's next head comes from that queue's grant read,
 two cycles later, and the take can use it in the same cycle. When the taken queue
-is the list's tail, the list is empty and nothing is chased.
+is the list's tail, the list is empty and nothing is chased. An activation in a
+later cycle starts the list anew, so no link is written from a queue whose chase
+is still open.
 
 A link sits in the link buffer (24 entries) from its creation until its bank takes
-it. In the cycle after a take the buffer is searched for a link from the taken
-queue. If one is found it overrides the next field of the read, and it is removed,
-since the word will not be read again before the queue is appended anew. A link
-that was already in the send register still reaches its bank within a few cycles,
-long before the queue can be appended again. Links are sent one at a time from a
-register, lowest entry first.
+it. Links are sent one at a time from a register, lowest entry first. For a take
+in cycle *s* the buffer is searched in cycle *s* + 1 for a link from the taken
+queue. The search sees the links of all appends up to cycle *s*, which are all
+the links that the taken queue can have. A link that is found overrides the next
+field of the read and is removed, since the word will not be read again before the
+queue is appended anew. A removed link that is in the send register is cancelled
+in cycle *s* + 2 unless its bank takes it in that cycle. The bank cannot take it
+in cycle *s* + 1, which the take's grant read holds, so such a link runs through
+the loop in cycle *s* + 3 at the latest. The queue's first head advance is taken
+in cycle *s* + 5 at the earliest.
+
+Two rules follow from this, and assertions in the scheduler check both in every
+simulation:
+
+- A queue is activated only when no link from it is left in the buffer or on its
+  way to the bank. A link therefore never overwrites a next field that an
+  activation has cleared. Only a queue that has been taken can requeue or leave,
+  and the take removes its link.
+- A chase takes the link found by the search when there is one, else the
+  forwarded next field. A link written after the search would be missed, and none
+  is.
+
+The protocol models reach the same ends by another route, in which a link stays
+in the table until its write has run and head advances wait behind link writes
+(Protocol models, sections Counterexamples and Decisions). The block needs neither
+and keeps head advances ahead of link writes.
 
 Link buffer rule
 ~~~~~~~~~~~~~~~~

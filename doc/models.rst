@@ -323,17 +323,17 @@ link write to the same word has reached it. The fix is a rule of the bank's
 port. A bank takes no head advance, append or credit return while a link write
 for it waits in the link buffer. A requeue always follows a head advance of the
 queue, and a reactivation is made by an append or a credit return, so the
-queue's link has landed before its next field is cleared. The Specification's
-port order (section Bank pipelines) must place head advances after link writes
-and state this rule.
+queue's link has landed before its next field is cleared. The block reaches the
+same end without this rule, because the scheduler removes a queue's link when it
+takes the queue (Microarchitecture, section Chase and links).
 
 Testbench case ``races/link_lands_after_requeue``: queue 1 (quantum 1) with two
 responses and two credits, queue 8 with one credit, and two further bank 1
 queues (9 and 17) with traffic that keeps bank 1's port busy with grant reads and
 head advances. Queue 8's completion is swept from 0 to 12 cycles after queue 1's
 second completion. Every response must leave once, in order, and every queue
-must drain. An assertion in the bank should check that a link write to a queue is
-taken before any later head advance of that queue.
+must drain. An assertion in the scheduler checks that no queue is activated while
+a link from it can still land.
 
 Append in the cycle a chase returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,11 +522,11 @@ in the following points.
    * - link of a taken queue
      - kept in the table until its write has run
      - searched at the take and removed, except a link already in the send register
-     - the first counterexample applies to a link in the send register
+     - a removed link in the send register is cancelled, or lands before the queue's first head advance, so the first counterexample cannot occur
    * - head advance against link write
      - link write first, and no head advance while a link for the bank waits
      - head advance first
-     - the first counterexample can occur. Link writes must go ahead of head advances
+     - none, because a head advance can requeue only a queue whose link the take has removed
    * - end of a list
      - found when the chase returns no successor
      - known at the take when the taken queue is the tail

@@ -177,11 +177,13 @@ queue has at most one grant in flight.
 The single port of each context macro serves its users in this order of priority:
 
 #. scheduler reads,
+#. head advances,
 #. link writes of the active list,
-#. appends, credit returns and quantum writes.
+#. quantum accesses, appends and credit returns.
 
-Write-backs take the port in cycles that none of these use, or ahead of them when
-the write-back buffer is full.
+A quantum access, append or credit return that has been refused for seven cycles
+goes ahead of the scheduler's reads. Write-backs take the port in cycles that none
+of these use, or ahead of them when the write-back buffer is full.
 
 Activations are accepted in every cycle and never wait on a bank. Link writes have
 their own buffer. To avoid overflowing it, the completion and credit intakes stall
@@ -200,6 +202,14 @@ the list run side by side. A queue put on the list gets its quantum as deficit.
 The scheduler keeps the heads and tails in flops. It also keeps the links it has
 written that may still be in flight, and these override the next field read from
 a context word. The next field is cleared whenever a queue is appended.
+
+When the scheduler takes a queue from a list, it removes the queue's link from the
+link buffer and uses it as the next head. A link already on its way to the bank
+is cancelled or lands before the queue's first head advance. A queue is therefore
+activated only when no link from it can still land, and a link never overwrites a
+next field that an activation has cleared. When the taken queue is the list's tail, the list is
+empty from the take on and a later activation starts it anew. Every link from a
+taken queue is thus made by the end of the take's cycle, and the chase uses it.
 
 The scheduler holds a window of up to four queues taken from the front of the
 list and grants them in turn, with one grant in flight per queue. A grant needs a

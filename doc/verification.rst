@@ -287,6 +287,25 @@ Sign-off allows 40 s for all runs together, since the netlist simulations and
 the mutant check repeat them. The ten runs take about 3 s in Verilator at the
 default period.
 
+Assertions in the design
+------------------------
+
+Besides the invariants that each unit checks, three assertions in the scheduler
+check the link and chase rules of the Microarchitecture document (section Chase
+and links). They are left out of synthesis, and fail a run in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - seen to fail in ``+test=races`` with
+   * - queue activated while a link from it can still land
+     - links kept in the link buffer until their write has run, as in the protocol models
+   * - link written from a queue whose chase is open
+     - lists ended without comparing the taken queue with the tail
+   * - chase took a next field while a link from its queue waits
+     - no search of the link buffer at the take
+
 Limits of the testbench
 -----------------------
 
@@ -299,3 +318,15 @@ Limits of the testbench
 - ``CRD_OVF``, ``CNT_OVF``, ``CPL_DROP`` and ``CRD_DROP`` are not driven to
   0xFFFF.
 - Scan ports are held at 0. Scan is checked by its own shift simulation.
+- The workload run draws the queue and the value of an SQ-head update in two
+  calls within one argument list, whose order IEEE 1800 leaves to the simulator.
+  The project's simulator and Verilator take them in opposite orders, so their
+  stimulus differs from the first SQ-head update on, and
+  ``cycles_per_capsule`` is 1.741 in the one and 1.751 in the other. Both are
+  repeatable, and neither changes with the start state of the design.
+- More pending is fixed when the grant is decided, and a grant can then wait
+  behind ``dsc_ready`` for as long as the output is stalled. The write window of
+  128 cycles therefore bounds the stalls of the cases rather than the design. In
+  ``races`` the oldest further response of a descriptor sent with more pending 0
+  was accepted 102 cycles before. For none of these descriptors had that
+  response been appended when the grant was decided.
