@@ -127,6 +127,23 @@ must give one VDD and one VSS bump in each 40 x 40 um cell or closer, with the
 bump rows lined up with the block's macro rows along its north and south edges.
 At a 50 um pitch the estimate of the drop reaches 3.3%, over the limit.
 
+The block's drop is judged with the bump plan below, each bump taken as its
+16 um pad over the M7 straps beneath it (``signoff/power_sources.toml``, made
+by ``scripts/power_sources.tcl``). A chip bump plan must feed the block at
+least as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - columns
+     - 6 over the core width, 35.8 um apart, with a VDD and a VSS bump in each, at a quarter and three quarters of the column
+   * - rows
+     - 4, 36.6 um apart, the outer two centred on the north and south macro rows
+   * - order
+     - VDD west in the south row and the third row, VSS west in the other two
+
 The block's static IR drop is at most 3% per rail at SS. This is the block's
 share of the chip's budget, and the drop in the chip's own supply above the bumps
 is not included in it.

@@ -576,8 +576,12 @@ status macro with their pin edges facing each other across a 14.04 um channel
 (260 sites) that holds the bank's pipelines. The channel is not narrower than
 14 um, because narrower rows beside a macro get no tap cells. A tile is
 16.72 + 14.04 + 8.93 = 39.69 um wide and 42 um tall. Four tiles sit flush with
-the north core edge and four with the south edge, two each side of a central gap
-of 214.9 - 4 x 39.69 = 56.2 um.
+the south core edge and four along the north edge, two each side of a central
+gap of 214.9 - 4 x 39.69 = 56.2 um. The north row stands up to one stripe pitch
+(0.768 um) below the core edge, so that the supply stripes of every macro line
+up (section Power and stack). West of the gap a tile holds its context macro on the
+west, and east of the gap the tile is mirrored, so that the wider context
+macros stand at the row ends, where the bumps feed from one side only.
 
 The two response buffer macros stand back to back in the centre of that gap
 (33.44 x 84 um), with RB0's pins west towards the ingress manager and RB1's pins
@@ -602,8 +606,10 @@ of the response buffer, and the farthest bank is about 180 um of wire from it.
    +--------------------------------------------------------------------+
                  south: core_clk (mid-edge), core_rst_n, scan_*
 
-Macros are oriented so that their read-data pins face the core centre, because
-the chase path starts there. Their clock pins then sit near the outer edge.
+Each macro's pin edge faces the logic of its tile or, for the response buffers,
+its neighbour unit. Both bank rows use the same orientations, so the read-data
+pins, which lie in the lower part of a macro's pin edge, face the core centre in
+the north row and the south core edge in the south row.
 
 .. list-table::
    :header-rows: 1
@@ -611,18 +617,18 @@ the chase path starts there. Their clock pins then sit near the outer edge.
    * - macros
      - position
      - orientation
-   * - ``u_bank[0:3].u_ctx_ram``
-     - north row, west in the tile, pins east
+   * - ``u_bank[0:1].u_ctx_ram``, ``u_bank[4:5].u_ctx_ram``
+     - west of the gap, west in the tile, pins east
      - MY
-   * - ``u_bank[0:3].u_sts_ram``
-     - north row, east in the tile, pins west
+   * - ``u_bank[0:1].u_sts_ram``, ``u_bank[4:5].u_sts_ram``
+     - west of the gap, east in the tile, pins west
      - R0
-   * - ``u_bank[4:7].u_ctx_ram``
-     - south row, west in the tile, pins east
-     - R180
-   * - ``u_bank[4:7].u_sts_ram``
-     - south row, east in the tile, pins west
-     - MX
+   * - ``u_bank[2:3].u_sts_ram``, ``u_bank[6:7].u_sts_ram``
+     - east of the gap, west in the tile, pins east
+     - MY
+   * - ``u_bank[2:3].u_ctx_ram``, ``u_bank[6:7].u_ctx_ram``
+     - east of the gap, east in the tile, pins west
+     - R0
    * - ``u_rsp_ram[0]``
      - centre, pins west
      - R0
@@ -693,7 +699,9 @@ The grid is M1 rails with M6 and M7 straps. M7 (vertical) and M6 (horizontal)
 both have a 0.064 um track pitch, legal widths of 0.032, 0.16, 0.288, 0.416 and
 0.544 um, and a spacing of 0.072 um next to a wide wire. A strap of width
 0.032 + 0.128\ *n* um therefore takes 2\ *n* + 3 tracks. The widest strap
-(0.544 um, 11 tracks) carries the most metal per track, and both layers use it.
+(0.544 um, 11 tracks) carries the most metal per track, and M7 uses it. An M6
+strap lies on a rail of its own net, and one wider than 0.288 um would come
+within 0.072 um of the other net's rail landings, so M6 uses 0.288 um.
 
 .. list-table::
    :header-rows: 1
@@ -702,29 +710,33 @@ both have a 0.064 um track pitch, legal widths of 0.032, 0.16, 0.288, 0.416 and
      - strap
      - tracks per VDD and VSS pair
      - limit
-     - pair pitch
+     - pairs in 40 um
      - share
    * - M7
      - 0.544 um
      - 22
      - 25%
-     - 90 tracks (5.76 um)
-     - 24.4%
+     - 7 (5.71 um pair pitch)
+     - 24.6%
    * - M6
-     - 0.544 um
-     - 22
+     - 0.288 um
+     - 14
      - 15%
-     - 150 tracks (9.60 um)
-     - 14.7%
+     - 6 (6.67 um pair pitch)
+     - 14.0%, and 0.12% for the clock trunk
 
-The minimum pair pitch is 22 / 0.25 = 88 tracks on M7 and 22 / 0.15 = 147 tracks
-on M6, rounded up to the pitches above. At 5.76 um each status macro (8.93 um
-wide) is crossed by at least one VDD and one VSS strap on M7. The rails join the
-M7 straps through via stacks where they cross, and so do the macros' M4 supply
-stripes. The M6 straps tie the M7 straps together.
+At 5.71 um each status macro (8.93 um wide) is crossed by at least one VDD and
+one VSS strap on M7. The rails join the M7 straps through via stacks where they
+cross, and so do the macros' M4 supply stripes. The M6 straps tie the M7 straps
+together. Over a macro the M4 stripes change net every 0.384 um, so an M6 strap
+passes a macro only on a track within 0.117 um of a stripe of its own net. Each
+strap is moved by up to three rail pairs to such a track, and the north macro
+row and the response buffers sit a whole number of stripe pitches (0.768 um)
+from the south row so that one track passes all of them. Where an M6 and an M7
+strap of one net cross without a via stack, they get V6 cuts of their own.
 
 With the flow's resistance for M7 (12.5 ohm/um at 0.032 um, 0.40 ohm per square)
-the M7 straps give about 0.40 x 5.76 / 0.544 = 4.2 ohm per square per net.
+the M7 straps give about 0.40 x 5.71 / 0.544 = 4.2 ohm per square per net.
 
 The grid is fed from bumps landing on M7 over the block. The chip's bump plan
 gives one VDD and one VSS bump in each 40 x 40 um cell, rows lined up with the

@@ -42,10 +42,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_straps.tcl
 export PDN_BUMP_PITCH = 40
 export PDN_VDD_OFFSET = 10
-export PDN_M6_PAIRS = 5
+export PDN_M6_PAIRS = 6
 export PDN_M6_WIDTH = 0.288
 export PDN_M7_PAIRS = 7
-export PDN_M7_WIDTH = 0.416
+export PDN_M7_WIDTH = 0.544
 
 # place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -80,27 +80,44 @@ utl::info FLW 124 [format "middle band %.2f um, buffers reach %.2f um into each 
 
 # bank tiles
 # tiles 0 to 3 west to east along the north edge, 4 to 7 along the south
-# edge, each a context macro and a status macro with pin edges facing
+# edge, each a context macro and a status macro with pin edges facing. East
+# of the centre the tiles are mirrored, so that the wider context macros
+# stand at both ends of each row, where the bumps feed from one side only.
 set west_start [inward [expr { $core_left + $spare / 2.0 }] $pitch 1]
 set east_start [inward [expr { $center_x + $buffer_width + $clearance + $seam / 2.0 }] $pitch 1]
+
+# rows
+# every macro's supply stripes repeat at 0.768 um, so the north row and the
+# buffers sit a whole number of stripe pitches from the south row. The M6
+# straps can then pass over all of them on one track (see pdn_straps.tcl).
+set stripe_pitch 0.768
+set south_y [inward $core_bottom $pitch 1]
+set north_y [expr { $south_y + floor(($core_top - $row_height - $south_y) / $stripe_pitch + 1e-6) * $stripe_pitch }]
 
 for { set tile 0 } { $tile < 8 } { incr tile } {
   if { $tile % 2 == 0 } {
     set x [expr { $tile % 4 == 0 ? $west_start : $east_start }]
   }
   if { $tile < 4 } {
-    set y [inward [expr { $core_top - $row_height }] $pitch -1]
+    set y $north_y
   } else {
-    set y [inward $core_bottom $pitch 1]
+    set y $south_y
   }
-  place [lindex $context $tile] $x $y MY
-  set x [inward [expr { $x + $context_width + $channel }] $pitch 1]
-  place [lindex $status $tile] $x $y R0
-  set x [inward [expr { $x + $status_width + $seam }] $pitch 1]
+  if { $tile % 4 < 2 } {
+    place [lindex $context $tile] $x $y MY
+    set x [inward [expr { $x + $context_width + $channel }] $pitch 1]
+    place [lindex $status $tile] $x $y R0
+    set x [inward [expr { $x + $status_width + $seam }] $pitch 1]
+  } else {
+    place [lindex $status $tile] $x $y MY
+    set x [inward [expr { $x + $status_width + $channel }] $pitch 1]
+    place [lindex $context $tile] $x $y R0
+    set x [inward [expr { $x + $context_width + $seam }] $pitch 1]
+  }
 }
 
 # response buffers
-set y [inward [expr { $center_y - $buffer_height / 2.0 }] $pitch 1]
+set y [expr { $south_y + round(($center_y - $buffer_height / 2.0 - $south_y) / $stripe_pitch) * $stripe_pitch }]
 set x [inward [expr { $center_x - $buffer_width - $seam / 2.0 }] $pitch -1]
 place [lindex $buffers 0] $x $y R0
 place [lindex $buffers 1] [inward [expr { $x + $buffer_width + $seam }] $pitch 1] $y MY

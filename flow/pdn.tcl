@@ -75,7 +75,8 @@ foreach { net centre } [strap_centres M7 $::env(PDN_M7_PAIRS) $core_left $core_r
     lappend placed "$net $offset"
   }
 }
-add_pdn_connect -grid core -layers {M1 M7}
+# cuts 80 nm apart, as in the macro grid below
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.08 0.08}
 
 # macros
 # cuts between M6 and M7 stand 80 nm apart, because the generated 34 nm
