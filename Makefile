@@ -18,6 +18,7 @@ PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"
 
 # kit and build folders
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD := $(CURDIR)/build
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT_DIR)/lib/NLDM
