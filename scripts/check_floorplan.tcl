@@ -222,6 +222,9 @@ proc run_checks { } {
   verdict "macro overlaps" $overlaps 0 [expr { $overlaps == 0 }]
 
   # bank tiles
+  # east of the centre a tile is mirrored, its status macro west, and a row
+  # may stand up to one supply stripe pitch of the macros off its core edge
+  set stripe_pitch 0.768
   set previous(north) -1
   set previous(south) -1
   for { set tile 0 } { $tile < 8 } { incr tile } {
@@ -230,19 +233,24 @@ proc run_checks { } {
     set context_box [$context getBBox]
     set status_box [$status getBBox]
     set row [expr { $tile < 4 ? "north" : "south" }]
-    set channel [um [expr { [$status_box xMin] - [$context_box xMax] }]]
+    set west_of_centre [expr { [$status_box xMax] < $centre_x }]
+    if { $west_of_centre } {
+      lassign [list $context $status] west_macro east_macro
+    } else {
+      lassign [list $status $context] west_macro east_macro
+    }
+    set channel [um [expr { [[$east_macro getBBox] xMin] - [[$west_macro getBBox] xMax] }]]
     if { $row eq "north" } {
       set gap [expr { max([um [expr { [$core yMax] - [$context_box yMax] }]], [um [expr { [$core yMax] - [$status_box yMax] }]]) }]
     } else {
       set gap [expr { max([um [expr { [$context_box yMin] - [$core yMin] }]], [um [expr { [$status_box yMin] - [$core yMin] }]]) }]
     }
-    set west_of_centre [expr { [$status_box xMax] < $centre_x }]
-    set pass [expr { [pin_side $context] eq "east" && [pin_side $status] eq "west" &&
-      abs($channel - $::env(TILE_CHANNEL)) <= 1.0 && $gap < $row_height &&
-      [$context_box xMin] > $previous($row) && $west_of_centre == ($tile % 4 < 2) }]
+    set pass [expr { [pin_side $west_macro] eq "east" && [pin_side $east_macro] eq "west" &&
+      abs($channel - $::env(TILE_CHANNEL)) <= 1.0 && $gap < $stripe_pitch &&
+      [[$west_macro getBBox] xMin] > $previous($row) && $west_of_centre == ($tile % 4 < 2) }]
     verdict "tile $tile" [format "%s, channel %.2f, edge %.3f" $row $channel $gap] \
       "pins facing, channel $::env(TILE_CHANNEL)" $pass
-    set previous($row) [$context_box xMin]
+    set previous($row) [[$west_macro getBBox] xMin]
   }
 
   # response buffers
@@ -276,6 +284,8 @@ proc run_checks { } {
   verdict "cells in macro keep-outs" $intruders 0 [expr { $intruders == 0 }]
 
   # grid shares
+  # straps only, as the own grid check counts them: the patches that the grid
+  # generator adds beside via stacks (DRCFILL) belong to the stacks
   foreach layer_name { M6 M7 } limit { 15.0 25.0 } {
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
@@ -302,7 +312,7 @@ proc run_checks { } {
     foreach net { VDD VSS } {
       foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-          if { [$box isVia] || [$box getTechLayer] != $layer } {
+          if { [$box isVia] || [$box getTechLayer] != $layer || [$box getWireShapeType] eq "DRCFILL" } {
             continue
           }
           if { [$layer getDirection] eq "HORIZONTAL" } {
