@@ -434,12 +434,13 @@ Limits of the testbench
 - ``CRD_OVF``, ``CNT_OVF``, ``CPL_DROP`` and ``CRD_DROP`` are not driven to
   0xFFFF.
 - Scan ports are held at 0. Scan is checked by its own shift simulation.
-- The workload run draws the queue and the value of an SQ-head update in two
+- The workload run drew the queue and the value of an SQ-head update in two
   calls within one argument list, whose order IEEE 1800 leaves to the simulator.
-  The project's simulator and Verilator take them in opposite orders, so their
-  stimulus differs from the first SQ-head update on, and
-  ``cycles_per_capsule`` is 1.741 in the one and 1.751 in the other. Both are
-  repeatable, and neither changes with the start state of the design.
+  The project's simulator and Verilator took them in opposite orders and gave
+  1.741 and 1.751 cycles per capsule. The two draws are now separate
+  statements, and both simulators give 1.741 (``workload``) and 1.731
+  (``mixed_quanta``). Other lines may still hold two draws in one expression
+  where the order is fixed by the language, such as the arms of ``?:``.
 - More pending is fixed when the grant is decided, and a grant can then wait
   behind ``dsc_ready`` for as long as the output is stalled. The write window of
   128 cycles therefore bounds the stalls of the cases rather than the design. In
