@@ -99,8 +99,9 @@ model's check of its descriptors covers the finding.
      - serious
      - The chase uses only the forwarded next field (about 640 ps), and the skew
        between bank macros and scheduler flops is held within 30 ps.
-     - Placed and routed timing of the macro-to-scheduler path group at SS, in
-       the run record of the first routed pass
+     - Routed timing of the macro-to-scheduler path group at SS
+       (runs/routing.rst, runs/signoff_run2.rst) and the bank-to-scheduler
+       skew of ``check-clock-SS``, ``-TT`` and ``-FF``
    * - 9
      - With one VDD bump per 50 x 50 um over the north bank row, a bump carries
        about 17 mA and the drop is about 3.3% of 0.63 V before via stacks.
@@ -108,7 +109,8 @@ model's check of its descriptors covers the finding.
      - Bumps on a 40 um pitch as an integration requirement, bump rows lined up
        with the macro rows, the M7 share spent on wide straps, each bump modelled
        as its pad footprint, and the drop checked from the floorplan on.
-     - Static IR drop at SS by sign-off with the bump sources, first routed pass
+     - Static IR drop at SS by sign-off with the bump sources (runs/grid.rst,
+       runs/signoff_run2.rst)
    * - 10
      - The plan had no clock structure. The farthest macro clock pins are about
        260 um from the mid-south root. A stock tree in this kit has reached
@@ -118,8 +120,9 @@ model's check of its descriptors covers the finding.
      - A designed trunk from the south pin on M5 and M6 with its own wire
        estimate, macro clock pins on the register tree's leaves, and the trunk's
        M6 tracks counted apart from the grid.
-     - The project's insertion delay and skew script over registers and macro
-       clock pins after the clock tree
+     - ``check-clock-SS``, ``-TT`` and ``-FF``, the project's insertion delay
+       and skew script over registers and macro clock pins (runs/routing.rst,
+       runs/signoff_run2.rst)
    * - 11
      - Readies stay high for the cycles a synchronized reset takes.
      - minor

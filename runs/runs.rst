@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something, with its record. Setup is at SS and
+hold at FF. Overflow counts global-route edges over their real capacity, and
+DRC counts the router's markers, or the sign-off deck's markers in rules that
+stock blocks keep where the deck ran. Area is the flow's design area, macros
+included, in the rows of flow runs, and sign-off's cell area, without macros,
+fill, decaps and taps, in the rows of sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial placement
+     - e7e605d
+     - placement
+     - +62.0
+     - 0
+     - -3.4
+     - 0
+     - not run
+     - 16,994
+     - placement.rst
+   * - first routed pass
+     - d3b3296
+     - GDS
+     - +36.9
+     - 0
+     - +10.9
+     - 0
+     - 0 (router)
+     - 17,510
+     - routing.rst
+   * - first whole sign-off run
+     - d3b3296 (RTL fa31ed0)
+     - sign-off, FAIL
+     - +110 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 16,223 (deck: 16,145 V6.S.1-2-3, 78 V1.S.3)
+     - not kept
+     - signoff_run1.rst
+   * - grid rework, last step
+     - 7660054
+     - GDS, IR and DRC
+     - +26.4
+     - 0
+     - +10.1
+     - 0
+     - 0 (router and deck)
+     - 17,726
+     - grid.rst
+   * - second and third whole sign-off runs
+     - 2f99351, then d2cb1de
+     - sign-off, FAIL (a stale open item), then PASS
+     - +34.6, then +103.9 (sign-off)
+     - 0
+     - +9.6, then +8.7 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 6,156, then 6,150 (sign-off cell area)
+     - signoff_run2.rst
+
+The first two rows come from the flow's own reports, the sign-off rows from the
+sign-off command's report. The runs of the grid rework between its first and
+last step are in grid.rst.

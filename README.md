@@ -1,0 +1,110 @@
+# imola-cqs
+
+imola-cqs is the NVMe-oF target completion and response scheduler of an RDMA
+storage NIC. Back-end completions enter on the west edge and are held per host
+queue in a 512-entry response buffer. A deficit round-robin scheduler over
+2,048 queues, whose context sits in eight banks, grants queues that hold both a
+response and a transport credit, and the capsule builder sends each response as
+a 192-bit descriptor to the RDMA transport engine on the east edge. An AHB-Lite
+port sets quanta and coalescing thresholds. The block is built on ASAP7 with the
+metal stack cut to M7, at 850 MHz, with 18 SRAM macros, and is hardened once and
+placed twice on the NIC.
+
+<img src="runs/routing.png" width="480" alt="routed layout">
+
+The specification, interface, verification plan and integration notes are in
+`doc/` (reStructuredText, start at `doc/index.rst`). Run records are in `runs/`,
+with one table of all runs in `runs/runs.rst`.
+
+## Status
+
+Sign-off passes. The whole sign-off run of commit d2cb1de
+(`make signoff SIGNOFF_ARGS=--record`, runs/signoff_run2.rst) gave
+SIGNOFF PASS in both modes at SS, TT and FF, and every project check passed on
+the same layout. Nothing is listed as open in `signoff/`. The later commits
+change documents only. A run with the release bars (`--release`) has not been
+made.
+
+Still open, outside what sign-off judges:
+
+- The design places at 41,528 cells against the plan's about 50,000.
+  `CTX_BANKS` is at its largest setting (8), and no logic is added to reach the
+  size (runs/sizing.rst).
+- The static drop on VDD keeps 1.0 mV of margin to 3%, at a status macro
+  (runs/grid.rst). It assumes the bump plan in the Integration notes.
+- The hand-off views (LEF abstract, timing model with the measured insertion
+  delay) have no make target yet. The GDS, the netlist, the SPEF and the SDC
+  are built by `make final`.
+- The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them.
+- Nine mutants survive, six of them argued to change nothing at the ports and
+  three timing only (doc/verification.rst, section Mutants). Control logic
+  stands exactly at its 70% bar.
+
+## Targets and results
+
+Figures from the whole run of commit d2cb1de (runs/signoff_run2.rst) unless
+another run is named. "Sign-off" is the `signoff` command; "own" is a project
+script run by `make signoff` after it.
+
+| target | limit | measured | by |
+|---|---|---|---|
+| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +103.9 ps (func, SS) | sign-off |
+| hold, both modes, 8 ps uncertainty | 0 | +8.7 ps (FF) | sign-off |
+| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated | met, port skew 19.2 ps | sign-off |
+| core insertion delay | 350 ps | 309.0 ps (SS) | own |
+| core skew over registers and macro clock pins | 80 ps | 49.7 ps (SS), 46.4 (TT), 45.8 (FF) | own |
+| bank macros to scheduler flops (plan) | 30 ps | 23.4 ps (SS) | own |
+| SLVT share | 35% of cells | 6.89% | own |
+| static IR drop per rail, SS | 3% | VDD 2.84%, VSS 2.57% | sign-off |
+| grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | own |
+| shapes above M7 | none | none | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers; LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
+| sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
+| idle completion to descriptor | 14 cycles | held by a bench assertion in every run | bench |
+| die aspect, starting utilization | 1.4:1, 52% | 1.399, 52% at the floorplan, 54.2% final | own |
+| placed instances | about 50,000 | 41,528 cells (no fill, decap or tap) | sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off |
+| mutants caught | 85%, 70% in control logic | 90%, 70% | sign-off |
+| scan shift through every chain | no mismatch | 0 over 16 chains | own |
+| control outputs after reset, four-state | none unknown | 0 of 2,012 samples | own |
+| equivalence, RTL to final netlist | proved | proved | sign-off |
+| power, workload at SS | reported | 122.9 mW (111.8 mW macros) | sign-off |
+
+## Building and checking
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: the flow through placement with its checks, equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
+| `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
+| `make final` | synthesis to GDS only (`build/flow/results/asap7/imola_cqs/base/6_final.gds`) |
+| `make bench` | the testbench runs of `design.json` in the simulator |
+| `make model` | the Murphi models of `model/` (outside CI) |
+| `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
+
+`build/` holds every result and can be deleted; `make` rebuilds it from the
+committed files. The layout runs at 8 threads (`FLOW_THREADS`), and a run
+repeats exactly at a fixed thread count.
+
+The block is one flat level, so flat timing across a hierarchy does not arise.
+
+## Tools
+
+The sign-off command `signoff` is required: only its SIGNOFF PASS signs the
+block off. Synthesis, the layout, the simulator and the equivalence check run
+on the tools listed in `tools/README.rst`, which also gives their versions and
+which tool runs each step. OpenROAD-flow-scripts is read from
+`/opt/orfs/flow` (`FLOW_HOME`), and OpenROAD, KLayout, Verilator, Tcl and
+Python 3 must be on the path. `make model` also needs rumur.
+
+## RTL freeze
+
+The RTL is frozen at commit fc880aa (merged by c1156a8), the last change to `rtl/` (simulation
+assertions in the scheduler, outside synthesis). From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
+
+| figure | value | run |
+|---|---|---|
+| synthesized cells and cell area | 32,590 cells of 4,783 um2 with 7,445 registers, and 18 macros of 11,180 um2 | `make synth`, `build/synth/counts.rpt` |
+| core at 52% utilization | 214.81 x 152.28 um (32,712 um2) | sign-off, commit d2cb1de |
+| die | 219.13 x 156.60 um (34,316 um2) | sign-off, commit d2cb1de |
+| placed cells, without fill, decap and tap | 41,528 | sign-off, commit d2cb1de |
