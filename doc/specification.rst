@@ -678,6 +678,11 @@ M6. The trunk uses non-default rules of 0.12 um on M5 and 0.16 um on M6 with
 M6 takes five tracks, and these are counted apart from the grid's share. The wire
 estimate for the trunk uses its own layer.
 
+The trunk ends in four taps, one for each quadrant of the core, and each tap
+drives a tree of its own. The tree builder balances each tree alone, so after
+the trees are built a buffer goes in front of the tap with the earliest sink,
+as long as that tap's latest sink stays before the latest sink of all.
+
 The macros' clock pins hang on the register tree's leaves, balanced with the
 flops. The farthest sinks are the clock pins of the north corner macros, about
 260 um of wire from the root. Insertion delay is at most 350 ps and skew at most
