@@ -190,33 +190,38 @@ clock domain.
 Hand-off views
 --------------
 
-The views are produced by the Makefile's hand-off target once the layout is
-routed. None has been built yet.
+``make handoff`` writes the views to ``build/handoff`` from the final layout.
+Each timing model is written in a session of its own corner, from the
+functional constraints without the inputs' driving cell, which would count into
+every arc, and without the block's 5% OCV derates, which the chip applies in its
+own timing. The SRAMs' own derates stay in. The models time the clock tree as
+built, so their clock-to-output and setup arcs contain the measured insertion
+delay.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
-     - status
    * - GDS
+     - ``imola_cqs.gds``
      - merged layout of the block
-     - not built yet
    * - LEF abstract
+     - ``imola_cqs.lef``
      - outline, pins and obstructions on the cut stack
-     - not built yet
-   * - Liberty timing model
-     - port timing at SS and FF, with the measured clock insertion delay
-     - not built yet
+   * - Liberty timing models
+     - ``imola_cqs_SS.lib``, ``imola_cqs_TT.lib``, ``imola_cqs_FF.lib``
+     - port timing at each corner
    * - netlist
+     - ``imola_cqs.v``
      - routed gate-level netlist
-     - not built yet
    * - SPEF
+     - ``imola_cqs.spef``
      - extracted parasitics of the routed block
-     - not built yet
    * - SDC
-     - the block's constraints for both modes
-     - not built yet
+     - ``imola_cqs.sdc``, ``func.sdc``, ``shift.sdc``
+     - the block's constraints and the case settings of both modes
    * - stack-derivation script
+     - ``scripts/derive_platform.tcl`` in the repository
      - derives the M7 platform from the kit's LEF, routing and extraction set-up
-     - not built yet

@@ -176,3 +176,46 @@ check-place-case: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl flow/chec
 	grep -q '^FAIL illegal macros' $(FLOW_BUILD)/check_place_case.log
 	grep -q '^FAIL unconnected supply pins' $(FLOW_BUILD)/check_place_case.log
 	grep -q '^FAIL constrained endpoints' $(FLOW_BUILD)/check_place_case.log
+
+# hand-off views: GDS, LEF abstract, a timing model for each corner, the
+# netlist, the parasitics and the constraints of both modes
+HANDOFF_DIR ?= $(abspath $(or $(BUILD),build))/handoff
+HANDOFF_CORNERS := SS TT FF
+handoff_views := $(addprefix $(HANDOFF_DIR)/imola_cqs,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+	$(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc imola_cqs.sdc)
+
+.PHONY: handoff
+handoff: $(handoff_views)
+
+$(HANDOFF_DIR)/imola_cqs.gds: $(flow_results)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/imola_cqs.v: $(flow_results)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/imola_cqs.spef: $(flow_results)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/imola_cqs.lef: $(flow_results)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -exit flow/handoff.tcl > $(@:.lef=_lef.log) 2>&1 \
+	  || { tail -5 $(@:.lef=_lef.log); exit 1; }
+
+# The models are timed without the driving cell of the inputs, which would
+# count into every arc, and without the block's 5% OCV derates, which the
+# chip applies in its own timing. The SRAMs' own derates stay.
+$(HANDOFF_DIR)/model.sdc: constraints/func.sdc constraints/imola_cqs.sdc
+	@mkdir -p $(@D)
+	cat $^ | grep -v -E -e '^set_driving_cell' -e '^set_timing_derate -(early|late) [0-9.]+$$' > $@
+
+$(HANDOFF_DIR)/imola_cqs_%.lib: $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
+	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$@ \
+	  $(flow_router) -no_init -exit flow/handoff.tcl > $(@:.lib=.log) 2>&1 || { tail -5 $(@:.lib=.log); exit 1; }

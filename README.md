@@ -32,9 +32,9 @@ Still open, outside what sign-off judges:
   size (runs/sizing.rst).
 - The static drop on VDD keeps 1.0 mV of margin to 3%, at a status macro
   (runs/grid.rst). It assumes the bump plan in the Integration notes.
-- The hand-off views (LEF abstract, timing model with the measured insertion
-  delay) have no make target yet. The GDS, the netlist, the SPEF and the SDC
-  are built by `make final`.
+- The hand-off views (`make handoff`: GDS, LEF abstract, timing models at SS,
+  TT and FF, netlist, SPEF and SDC) are built from the final layout, and no
+  chip-level run has read them yet.
 - The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them.
 - Nine mutants survive, six of them argued to change nothing at the ports and
   three timing only (doc/verification.rst, section Mutants). Control logic
@@ -77,6 +77,7 @@ script run by `make signoff` after it.
 | `make ci` | the test command: the flow through placement with its checks, equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
 | `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make final` | synthesis to GDS only (`build/flow/results/asap7/imola_cqs/base/6_final.gds`) |
+| `make handoff` | the views for the chip in `build/handoff` (see the Integration notes) |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
 | `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
