@@ -167,10 +167,26 @@ own checks.
 
 The design places at 41,528 cells against the plan's 50,000. runs/sizing.rst
 records why ``CTX_BANKS`` stays at 8 and no logic is added to reach the size.
-The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them, so
-the windows it did not draw are not checked. Power and IR drop rest on the
+The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them. A
+second draw is reported below, and the windows of neither draw are not
+checked. Power and IR drop rest on the
 macros' Liberty views and the macro power of the specification, and are
 estimates.
+
+From a clean checkout, commit 15f7c37
+-------------------------------------
+
+``make signoff`` on a fresh clone of commit 15f7c37, with an empty build folder
+and an empty HOME, rebuilt synthesis to GDS and ran the whole command and the
+own checks in 21 min 38 s. It gave SIGNOFF PASS, with record comparing the 17
+figures of runs/signoff.csv (19 of 19 items passed), and every own check
+passed. Lock read N/A there, because the clone has no locked files beside it.
+The DRC deck found the same 119,345 markers in stock rules as the third run,
+so the layout was rebuilt the same.
+
+A second draw of DRC windows (``signoff run --only drc --seed 2``) on the
+layout of commit d2cb1de ran the deck on 71 other windows, and found no marker
+in a rule that stock blocks keep.
 
 Macro-to-scheduler paths
 ------------------------

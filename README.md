@@ -21,9 +21,10 @@ with one table of all runs in `runs/runs.rst`.
 Sign-off passes. The whole sign-off run of commit d2cb1de
 (`make signoff SIGNOFF_ARGS=--record`, runs/signoff_run2.rst) gave
 SIGNOFF PASS in both modes at SS, TT and FF, and every project check passed on
-the same layout. Nothing is listed as open in `signoff/`. The later commits
-change documents only. A run with the release bars (`--release`) has not been
-made.
+the same layout. Nothing is listed as open in `signoff/`. `make signoff` on a
+clean clone of commit 15f7c37 rebuilt the same layout and passed again, with
+the recorded figures compared, in 21 min 38 s. A run with the release bars
+(`--release`) has not been made.
 
 Still open, outside what sign-off judges:
 
@@ -36,6 +37,8 @@ Still open, outside what sign-off judges:
   TT and FF, netlist, SPEF and SDC) are built from the final layout, and no
   chip-level run has read them yet.
 - The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them.
+  A second draw (`--seed 2`) of 71 windows was clean too; the rest are not
+  checked.
 - Nine mutants survive, six of them argued to change nothing at the ports and
   three timing only (doc/verification.rst, section Mutants). Control logic
   stands exactly at its 70% bar.
