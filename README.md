@@ -64,7 +64,7 @@ script run by `make signoff` after it.
 | DRC (stock classes aside), LVS | clean | 0 markers; LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | held by a bench assertion in every run | bench |
-| die aspect, starting utilization | 1.4:1, 52% | 1.399, 52% at the floorplan, 54.2% final | own |
+| die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.2% final | own |
 | placed instances | about 50,000 | 41,528 cells (no fill, decap or tap) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off |
 | mutants caught | 85%, 70% in control logic | 90%, 70% | sign-off |
