@@ -65,15 +65,68 @@ set width $::env(PDN_M7_WIDTH)
 define_pdn_grid -name core -voltage_domains CORE -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 
-set placed {}
-foreach { net centre } [strap_centres M7 $::env(PDN_M7_PAIRS) $core_left $core_right] {
-  set offset [expr { fmod($centre - $core_left, $::env(PDN_BUMP_PITCH)) }]
-  set offset [format %.3f [expr { $offset < 0 ? $offset + $::env(PDN_BUMP_PITCH) : $offset }]]
-  if { "$net $offset" ni $placed } {
-    add_pdn_stripe -grid core -layer M7 -nets $net -width $width \
-      -pitch $::env(PDN_BUMP_PITCH) -offset $offset
-    lappend placed "$net $offset"
+set centres [strap_centres M7 $::env(PDN_M7_PAIRS) $core_left $core_right]
+
+# straps onto narrow macros
+# a macro crossed by one strap of a net draws its current through that strap
+# from M6 straps fed by the next bump column, 10 um or more away. The nearest
+# strap of that net outside the macro moves onto its supply stripes, so that
+# both nets enter every macro at two places at least.
+set half [expr { $width / 2.0 }]
+set m7_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
+lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr { $track_origin / $dbu }]
+set track_step [expr { $track_step / $dbu }]
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
   }
+  set box [$inst getBBox]
+  set left [expr { [$box xMin] / $dbu + 0.048 + $half }]
+  set right [expr { [$box xMax] / $dbu - 0.048 - $half }]
+  foreach net {VDD VSS} {
+    set inside 0
+    set nearest -1
+    set distance 3.0
+    for { set index 0 } { $index < [llength $centres] } { incr index 2 } {
+      lassign [lrange $centres $index $index+1] strap_net centre
+      if { $strap_net ne $net } {
+        continue
+      }
+      if { $centre >= $left && $centre <= $right } {
+        incr inside
+      } elseif { $centre < $left && $left - $centre < $distance } {
+        set distance [expr { $left - $centre }]
+        set nearest [expr { $index + 1 }]
+        set target [expr { $track_origin + ceil(($left - $track_origin) / $track_step) * $track_step }]
+      } elseif { $centre > $right && $centre - $right < $distance } {
+        set distance [expr { $centre - $right }]
+        set nearest [expr { $index + 1 }]
+        set target [expr { $track_origin + floor(($right - $track_origin) / $track_step) * $track_step }]
+      }
+    }
+    if { $inside >= 2 || $nearest < 0 } {
+      continue
+    }
+    set clear 1
+    for { set index 0 } { $index < [llength $centres] } { incr index 2 } {
+      set centre [lindex $centres $index+1]
+      if { $index + 1 != $nearest && abs($centre - $target) < $width + 1.0 } {
+        set clear 0
+      }
+    }
+    if { $clear } {
+      lset centres $nearest $target
+      incr moved
+    }
+  }
+}
+utl::info FLW 155 "$moved M7 straps moved onto macros"
+
+foreach { net centre } $centres {
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $width \
+    -pitch [expr { $core_right - $core_left }] -offset [format %.3f [expr { $centre - $core_left }]]
 }
 # cuts 80 nm apart, as in the macro grid below
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.08 0.08}
