@@ -122,27 +122,34 @@ asynchronous and need no timing between them at the chip.
 Power and bumps
 ---------------
 
-The block's grid is fed from bumps landing on M7 over the block. The bump plan
-must give one VDD and one VSS bump in each 40 x 40 um cell or closer, with the
-bump rows lined up with the block's macro rows along its north and south edges.
-At a 50 um pitch the estimate of the drop reaches 3.3%, over the limit.
-
-The block's drop is judged with the bump plan below, each bump taken as its
-16 um pad over the M7 straps beneath it (``signoff/power_sources.toml``, made
-by ``scripts/power_sources.tcl``). A chip bump plan must feed the block at
-least as well.
+The block's grid is fed from bumps landing on M7 over the block. The chip must
+land its bumps over the block as in the table below. Each bump is taken as its
+16 um pad over the M7 straps of its own net beneath it. This is the only plan
+for which the drop has been judged (``signoff/power_sources.toml``, made by
+``scripts/power_sources.tcl`` from the floorplan). Any other plan, a wider
+pitch in particular, needs its own run of the drop analysis before it is used.
+For a mirrored copy the plan is mirrored with the block.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
+   * - rows (y of the bump centre)
+     - 23.16, 59.77, 96.38 and 132.98 um, 36.6 um apart, the outer two centred on the south and north macro rows
    * - columns
-     - 6 over the core width, 35.8 um apart, with a VDD and a VSS bump in each, at a quarter and three quarters of the column
-   * - rows
-     - 4, 36.6 um apart, the outer two centred on the north and south macro rows
+     - 6 over the core width, 35.8 um apart from the core edge at x = 2.16 um
+   * - bumps in a column
+     - one VDD and one VSS, at a quarter and at three quarters of the column (x = 11.11 + 35.8 *k* and 29.01 + 35.8 *k* um)
    * - order
-     - VDD west in the south row and the third row, VSS west in the other two
+     - VDD at the quarter in the south row and the third row, VSS at the quarter in the other two
+   * - pad
+     - 16 x 16 um on M7
+
+With this plan the static drop at SS is VDD 2.45% and VSS 2.57% (sign-off
+power and IR checks on commit 5e021c4, with the macro power of the
+Specification, section Memories). The figures are estimates, because the SRAMs
+have typical views only.
 
 The block's static IR drop is at most 3% per rail at SS. This is the block's
 share of the chip's budget, and the drop in the chip's own supply above the bumps

@@ -731,7 +731,10 @@ within 0.072 um of the other net's rail landings, so M6 uses 0.288 um.
      - 14.0%, and 0.12% for the clock trunk
 
 At 5.71 um each status macro (8.93 um wide) is crossed by at least one VDD and
-one VSS strap on M7. The rails join the M7 straps through via stacks where they
+one VSS strap on M7. Where only one strap of a net crosses a macro's supply
+stripes, the nearest strap of that net outside it (within 3 um) moves onto the
+stripes, so that every status macro is crossed by two straps of each net and
+takes its current from both sides. The rails join the M7 straps through via stacks where they
 cross, and so do the macros' M4 supply stripes. The M6 straps tie the M7 straps
 together. Over a macro the M4 stripes change net every 0.384 um, so an M6 strap
 passes a macro only on a track within 0.117 um of a stripe of its own net. Each
@@ -743,10 +746,11 @@ strap of one net cross without a via stack, they get V6 cuts of their own.
 With the flow's resistance for M7 (12.5 ohm/um at 0.032 um, 0.40 ohm per square)
 the M7 straps give about 0.40 x 5.71 / 0.544 = 4.2 ohm per square per net.
 
-The grid is fed from bumps landing on M7 over the block. The chip's bump plan
-gives one VDD and one VSS bump in each 40 x 40 um cell, rows lined up with the
-macro rows, and each bump is modelled as its pad footprint over the straps beneath
-it. The north bank row draws 4 x (4 + 3) mW over 4 x 1,667 um\ :sup:`2`, about
+The grid is fed from bumps landing on M7 over the block, in the plan of the
+Integration notes, section Power and bumps: six columns 35.8 um apart and four
+rows 36.6 um apart, lined up with the macro rows, with one VDD and one VSS bump
+in each cell. Each bump is modelled as its pad footprint over the straps
+beneath it. The north bank row draws 4 x (4 + 3) mW over 4 x 1,667 um\ :sup:`2`, about
 4.2 uW/um\ :sup:`2`. A bump on a 50 um pitch carries about 17 mA there and the drop
 comes to about 20.6 mV, 3.3% of 0.63 V. For a fixed grid the drop scales with the
 current per bump, so a 40 um pitch gives about 20.6 x 0.64 = 13.2 mV (2.1%). Both

@@ -111,10 +111,62 @@ The last layout routed with no global-route edge over its real capacity and no
 router violation, and the flow's report gives +26.4 ps of setup slack at SS and
 +10.1 ps of hold slack at FF, against +31.4 and +9.5 ps before the M2 pads.
 
-Remaining weak points
----------------------
+Straps onto the status macros
+-----------------------------
 
-The margin on VDD is 1.0 mV. The worst places are the status macros, which draw
-3 mW over 8.9 um of width and are crossed by one strap of one net and two of the
-other. With the bumps at a 35.8 um column pitch, a status macro whose single
-strap belongs to the net whose pad is on the far side is fed over 10 um of M6.
+After the rework the margin on VDD was 1.0 mV, at ``u_bank[7].u_sts_ram[0]``.
+The status macros draw 3 mW over 8.9 um of width. The M7 pattern repeats every
+40 um, and the tiles east of the centre are mirrored, so the east status macros
+were crossed by one VDD and two VSS straps and the west ones by two VDD and one
+VSS. The worst drops followed that pattern (VDD on the east macros, VSS on the
+west). On the worst macro all VDD current entered through the via stacks of the
+one strap at x 175.696. That strap lies between two VSS bumps of the south row,
+so the current came along the seven M6 VDD straps from the bump-fed strap at
+x 187.152, 11.5 um east. The current file of the run shows 4.0 mA on M6 across
+x 183 to 186 within the macro row::
+
+    M6 cut x=183.0 segs 7  net current 3.992 mA     VDD, y below 46 um
+    M7 x 175.696 current at y 44.5: 1.47 mA          from the north
+
+Fix: when fewer than two straps of a net cross a macro's supply stripes, the
+nearest strap of that net outside the macro, within 3 um, moves onto the
+stripes, on an M7 track and at least 1 um from every other strap. Four straps
+moved, one for each status macro column (x 181.456 to 180.816, 141.456 to
+140.944, 47.120 to 46.544, 87.120 to 86.416), so every status macro is now
+crossed by two straps of each net. The straps are now added one at a time, so
+a centre that rounds to another track in one 40 um column keeps its own place,
+and one VSS strap by the response buffers moved by one track (110.032 to
+109.968). No strap was added and the shares are unchanged. The feed points were
+made again, and the strap that moved to 46.544 still lies under its VSS pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD drop
+     - VSS drop
+     - worst VDD place
+     - worst VSS place
+   * - whole run of d2cb1de
+     - 2.84% (17.9 mV)
+     - 2.57% (16.2 mV)
+     - ``u_bank[7].u_sts_ram[0]``
+     - ``u_bank[4].u_ctx_ram[0]``
+   * - straps moved, commit 5e021c4, ``--only power,ir``
+     - 2.45% (15.4 mV)
+     - 2.57% (16.2 mV)
+     - ``u_bank[7].u_ctx_ram[0]``
+     - ``u_bank[4].u_ctx_ram[0]``
+
+The status macro of bank 7 went from 17.9 to 13.6 mV. Both rails now stay
+under 2.70% (17.0 mV), which keeps 10% of the limit, with 3.5 mV of margin on
+VDD and 2.7 mV on VSS. The worst places are now the context macros at the
+east and west ends of the south row, where the bumps feed from one side only.
+``make own-checks`` on the same layout gave M6 14.04% (and 0.11% for the clock
+trunk) and M7 24.58%, and the flow's report gave +37.0 ps of setup slack at SS
+and +8.65 ps of hold slack at FF, with no router violation.
+
+The figures rest on the typical-only SRAM views and the macro power of the
+Specification, so they are estimates. They hold for the bump plan of the
+Integration notes, section Power and bumps, which is the plan that was judged.
+No other bump plan was run.
