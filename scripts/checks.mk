@@ -170,3 +170,18 @@ own-checks-selftest:
 	  grep -q "^$$expected" $$log || { echo "not caught: $$target on $$input lacks '$$expected'"; exit 1; }; \
 	  echo "caught: $$target on $$input: $$(grep -m1 "^$$expected" $$log)"; \
 	done < tests/cases/own_checks.expected
+
+# DRC windows
+# sign-off's deck runs on a draw of windows; each seed draws others, and the
+# count adds up the distinct windows over all draws of one GDS
+DRC_SEEDS ?= default 2 3 4 5 6 7 8 9 10
+DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: drc-draws
+drc-draws:
+	@for seed in $(DRC_SEEDS); do \
+	  if [ $$seed = default ]; then draw=""; else draw="--seed $$seed"; fi; \
+	  signoff run signoff/$(TOP).toml --only drc $$draw --out $(BUILD)/signoff/drc_$$seed \
+	    > $(BUILD)/signoff/drc_$$seed.log 2>&1 || { tail -3 $(BUILD)/signoff/drc_$$seed.log; exit 1; }; \
+	done
+	$(DRC_PYTHON) scripts/drc_windows.py $(addprefix $(BUILD)/signoff/drc_,$(DRC_SEEDS))
