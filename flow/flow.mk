@@ -178,11 +178,16 @@ check-place-case: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl flow/chec
 	grep -q '^FAIL constrained endpoints' $(FLOW_BUILD)/check_place_case.log
 
 # hand-off views: GDS, LEF abstract, a timing model for each corner, the
-# netlist, the parasitics and the constraints of both modes
+# netlist, the parasitics and standalone constraints of both modes
 HANDOFF_DIR ?= $(abspath $(or $(BUILD),build))/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
-handoff_views := $(addprefix $(HANDOFF_DIR)/imola_cqs,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-	$(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc imola_cqs.sdc)
+HANDOFF_MODES := func shift
+handoff_views := $(addprefix $(HANDOFF_DIR)/imola_cqs,.gds .lef .v .spef \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+handoff_arrivals := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/imola_cqs_$(corner).arrival)
+handoff_sdc_func := constraints/func.sdc constraints/imola_cqs.sdc
+handoff_sdc_shift := constraints/shift.sdc
 
 .PHONY: handoff
 handoff: $(handoff_views)
@@ -199,23 +204,33 @@ $(HANDOFF_DIR)/imola_cqs.spef: $(flow_results)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF_DIR)/imola_cqs.lef: $(flow_results)/6_final.odb flow/handoff.tcl
-	@mkdir -p $(@D)
-	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -exit flow/handoff.tcl > $(@:.lef=_lef.log) 2>&1 \
-	  || { tail -5 $(@:.lef=_lef.log); exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_lef.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_lef.log; exit 1; }
 
 # The models are timed without the driving cell of the inputs, which would
 # count into every arc, and without the block's 5% OCV derates, which the
 # chip applies in its own timing. The SRAMs' own derates stay.
-$(HANDOFF_DIR)/model.sdc: constraints/func.sdc constraints/imola_cqs.sdc
+$(HANDOFF_WORK)/model.sdc: $(handoff_sdc_func)
 	@mkdir -p $(@D)
 	cat $^ | grep -v -E -e '^set_driving_cell' -e '^set_timing_derate -(early|late) [0-9.]+$$' > $@
 
-$(HANDOFF_DIR)/imola_cqs_%.lib: $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
-	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
-	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$@ \
-	  $(flow_router) -no_init -exit flow/handoff.tcl > $(@:.lib=.log) 2>&1 || { tail -5 $(@:.lib=.log); exit 1; }
+# each model session also measures the mean clock arrival of its corner
+$(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
+	  $(HANDOFF_WORK)/model.sdc flow/handoff.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
+	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$(HANDOFF_DIR)/imola_cqs_$*.lib \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/imola_cqs_$*.arrival \
+	  $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*.log; exit 1; }
+
+# constraints that name no file outside themselves, resolved at the slow corner
+$(HANDOFF_DIR)/imola_cqs_func.sdc: $(handoff_sdc_func)
+$(HANDOFF_DIR)/imola_cqs_shift.sdc: $(handoff_sdc_shift)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/imola_cqs_$(mode).sdc): $(HANDOFF_DIR)/imola_cqs_%.sdc: \
+	  $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(handoff_arrivals) flow/handoff.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC="$(handoff_sdc_$*)" \
+	  HANDOFF_MODE=$* HANDOFF_LIBS="$(call check_libs,SS)" HANDOFF_ARRIVALS="$(handoff_arrivals)" HANDOFF_OUT=$@ \
+	  $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*_sdc.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*_sdc.log; exit 1; }
