@@ -189,8 +189,8 @@ handoff_arrivals := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/imola_cq
 handoff_sdc_func := constraints/func.sdc constraints/imola_cqs.sdc
 handoff_sdc_shift := constraints/shift.sdc
 
-.PHONY: handoff
-handoff: $(handoff_views)
+.PHONY: handoff check-views check-views-case
+handoff: $(handoff_views) check-views check-views-case
 
 $(HANDOFF_DIR)/imola_cqs.gds: $(flow_results)/6_final.gds
 	@mkdir -p $(@D)
@@ -234,3 +234,30 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/imola_cqs_$(mode).sdc): $(HANDOFF
 	  HANDOFF_MODE=$* HANDOFF_LIBS="$(call check_libs,SS)" HANDOFF_ARRIVALS="$(handoff_arrivals)" HANDOFF_OUT=$@ \
 	  $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*_sdc.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*_sdc.log; exit 1; }
+
+# the views read once as the chip reads them: two copies, one mirrored, timed
+# at the slow and fast corners against sign-off's figures of the same layout
+HANDOFF_SIGNOFF ?= $(if $(wildcard $(SIGNOFF_OUT)/timing/func),$(SIGNOFF_OUT),$(BUILD)/signoff-ref)
+HANDOFF_VIEW_CORNERS := SS FF
+HANDOFF_LEF ?= $(HANDOFF_DIR)/imola_cqs.lef
+handoff_die = $$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
+	$(flow_results)/6_final.def)
+check_views = VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef VIEWS_LEF=$(2) \
+	VIEWS_LIB=$(HANDOFF_DIR)/imola_cqs_$(1).lib VIEWS_DRIVER_LIB=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+	VIEWS_SDC=$(HANDOFF_DIR)/imola_cqs_func.sdc VIEWS_CORNER=$(1) VIEWS_DIE="$(handoff_die)" \
+	VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$(1) VIEWS_DIR=$(3) \
+	$(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
+
+check-views: $(handoff_views) $(flow_results)/6_final.def
+	@for corner in $(HANDOFF_VIEW_CORNERS); do \
+	  $(call check_views,$${corner},$(HANDOFF_LEF),$(HANDOFF_WORK)/views_$${corner}) > $(HANDOFF_WORK)/views_$${corner}.log 2>&1; \
+	  $(call check_verdict,$(HANDOFF_WORK)/views_$${corner}.log) || exit 1; \
+	done
+
+# the same reading must fail on an abstract with one west pin moved east
+check-views-case: $(handoff_views) $(flow_results)/6_final.def
+	tclsh tests/cases/pin_wrong_side.tcl $(HANDOFF_DIR)/imola_cqs.lef cpl_valid $(HANDOFF_WORK)/cases/pin_wrong_side.lef
+	! $(call check_views,SS,$(HANDOFF_WORK)/cases/pin_wrong_side.lef,$(HANDOFF_WORK)/cases) \
+	  > $(HANDOFF_WORK)/cases/pin_wrong_side.log 2>&1
+	grep '^FAIL views_pin_sides 1 ' $(HANDOFF_WORK)/cases/pin_wrong_side.log
+	grep '^FAIL views_placed_sides 2 ' $(HANDOFF_WORK)/cases/pin_wrong_side.log
