@@ -37,6 +37,46 @@ The block's core clock insertion delay is at most 350 ps with at most 80 ps of
 skew, so that it balances with its neighbours on the same clock root. The
 measured insertion delay comes with the timing model.
 
+The table gives the insertion delay of ``core_clk`` as the block's clock check
+(``make check-clock``) measured it on the layout of d2cb1de, the layout of the
+last whole sign-off run. Insertion counts from the input of the
+``BUFx4_ASAP7_75t_R`` that drives the clock port to each register and SRAM
+clock pin, without OCV derates, and skew is the spread between the earliest
+and the latest of these pins. The mean arrival is the mean over the registers,
+counted from the block's clock pin with no driver, and is the figure that the
+port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, min (ps)
+     - insertion, max (ps)
+     - skew (ps)
+     - mean arrival from the pin (ps)
+   * - SS
+     - 259.3
+     - 309.0
+     - 49.7
+     - 254.5
+   * - TT
+     - 190.1
+     - 236.5
+     - 46.4
+     - 192.3
+   * - FF
+     - 151.7
+     - 197.5
+     - 45.8
+     - 158.1
+
+Each timing model gives the insertion delay as its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``core_clk`` and ``ahb_hclk``, tabulated by the
+transition at the clock pin. Behind the same driver the models give 245.4 and
+309.8 ps at SS and 145.3 and 197.9 ps at FF. The maximum agrees with the check
+within 1 ps. The model's minimum is 6 to 14 ps lower because it takes each
+pin's early arrival, where the check takes the late one.
+
 Both resets are asserted and released on an edge of their own clock and are used
 inside the block without a synchronizer. ``core_rst_n`` gates ``cpl_ready``,
 ``sqh_ready``, ``crd_ready`` and ``dsc_valid`` combinationally, so that no
@@ -119,6 +159,12 @@ Each port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The two clock domains are
 asynchronous and need no timing between them at the chip.
 
+A timing model has no registers to count from. At a model's port, a budget is
+applied against the clock at the block's own clock pin, with the mean arrival
+of that clock added to an input delay and taken off an output delay. The
+standalone SDCs give the mean arrival of both clocks at each corner in
+``imola_cqs_clock_arrival``.
+
 Power and bumps
 ---------------
 
@@ -196,7 +242,8 @@ functional constraints without the inputs' driving cell, which would count into
 every arc, and without the block's 5% OCV derates, which the chip applies in its
 own timing. The SRAMs' own derates stay in. The models time the clock tree as
 built, so their clock-to-output and setup arcs contain the measured insertion
-delay.
+delay. A reader must propagate the clock into a model for its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs to count.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +259,7 @@ delay.
      - outline, pins and obstructions on the cut stack
    * - Liberty timing models
      - ``imola_cqs_SS.lib``, ``imola_cqs_TT.lib``, ``imola_cqs_FF.lib``
-     - port timing at each corner
+     - port timing in functional mode at each corner
    * - netlist
      - ``imola_cqs.v``
      - routed gate-level netlist
@@ -220,8 +267,87 @@ delay.
      - ``imola_cqs.spef``
      - extracted parasitics of the routed block
    * - SDC
-     - ``imola_cqs.sdc``, ``func.sdc``, ``shift.sdc``
-     - the block's constraints and the case settings of both modes
+     - ``imola_cqs_func.sdc``, ``imola_cqs_shift.sdc``
+     - the constraints of each mode, standing alone
    * - stack-derivation script
      - ``scripts/derive_platform.tcl`` in the repository
      - derives the M7 platform from the kit's LEF, routing and extraction set-up
+
+The SDCs are written by the timer from a session of the final layout with its
+parasitics at SS, after the block's own constraints have been read. They hold
+the clocks, case settings, exceptions, derates, drivers, loads and port delays
+of their mode and source no other file. Each port delay names the register
+whose clock arrival was nearest the mean at SS as its reference pin, so the
+delays follow the tree at every corner when the block is timed from its netlist.
+Times are in ps and loads in fF, and the driving cell names no library.
+
+The chip reads these files in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - mode
+     - files
+   * - with the models
+     - functional
+     - ``imola_cqs.lef``, the model of the corner, and the clocks and port
+       budgets of ``imola_cqs_func.sdc`` applied at the block's ports with
+       ``imola_cqs_clock_arrival``
+   * - flat, with the block's netlist
+     - functional
+     - ``imola_cqs.v``, ``imola_cqs.spef``, ``imola_cqs_func.sdc``
+   * - flat, with the block's netlist
+     - scan shift
+     - ``imola_cqs.v``, ``imola_cqs.spef``, ``imola_cqs_shift.sdc``
+
+The models hold functional timing only, so scan shift is timed from the
+netlist.
+
+``make handoff`` then reads the views once as the chip will
+(``scripts/check_views.tcl``). It places two copies in a top netlist, the second
+mirrored east of the first, and fails if a signal pin of the abstract or of
+either copy lies off the side given in Port budgets and Clocks and resets, if a
+shape lies above M7, or if the abstract differs in size from the die. It then
+times both copies' ports with the SS and FF models under the functional
+budgets and lists the slack of each interface beside sign-off's figure.
+
+Cut platform
+------------
+
+``scripts/derive_platform.tcl`` derives the M7 platform from the kit's ASAP7
+platform, and ``scripts/check_platform.tcl`` checks the result against the kit.
+``make platform`` runs both and rebuilds the platform whenever a kit file that
+they read, or either script, changes. A chip flow on the same stack runs the
+same target, or the two scripts with the kit folder and an output folder as
+arguments, and sets ``PLATFORM_DIR`` to the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input, in the kit
+     - output, in ``build/platform/asap7_m7``
+   * - ``lef/asap7_tech_1x_201209.lef``
+     - the same file without the LAYER, VIA and VIARULE statements of M8, M9,
+       V7, V8 and V9
+   * - ``rcx_patterns.rules``
+     - the same rules without the tables of the removed levels, with the
+       levels above renumbered (Pad moves from 10 to 8)
+   * - ``setRC.tcl``, ``fastroute.tcl``, ``openRoad/make_tracks.tcl``,
+       ``openRoad/pdn/*.tcl``
+     - the same commands less those that name a removed layer
+   * - every other file
+     - a symbolic link to the kit's own
+
+Only files that change are written, which on the present kit are the
+technology LEF, the extraction rules, ``setRC.tcl`` and
+``openRoad/make_tracks.tcl``. The Pad layer is neither a metal nor a via of the
+removed ones and stays.
+
+The check fails unless every kit file is reached, the routing layers are the
+kit's less M8 and M9, no set-up file names a removed layer, the extraction
+rules count the layers of the cut stack, and each written file equals the kit's
+less whole statements, commands or tables of removed layers. Files that the
+derivation leaves as links are not compared. ``tests/cases/bad_platform.tcl``
+makes a broken copy of a cut platform (``no_pad`` deletes Pad, ``via_rc``
+leaves a V7 resistance in ``setRC.tcl``), on which the check must fail.
