@@ -34,8 +34,12 @@ Still open, outside what sign-off judges:
 - The static drop on VDD keeps 1.0 mV of margin to 3%, at a status macro
   (runs/grid.rst). It assumes the bump plan in the Integration notes.
 - The hand-off views (`make handoff`: GDS, LEF abstract, timing models at SS,
-  TT and FF, netlist, SPEF and SDC) are built from the final layout, and no
-  chip-level run has read them yet.
+  TT and FF, netlist, SPEF and a standalone SDC for each mode) are built from
+  the final layout and read back once by a top netlist of two copies, which
+  checks pin sides, layers and size and times the ports at SS and FF against
+  sign-off's figures (runs/handoff.rst). No chip-level layout has used them.
+  The models' input checks read up to 63 ps more slack than sign-off, because
+  no derate reaches them.
 - The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them.
   A second draw (`--seed 2`) of 71 windows was clean too; the rest are not
   checked.
@@ -80,7 +84,7 @@ script run by `make signoff` after it.
 | `make ci` | the test command: the flow through placement with its checks, equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
 | `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make final` | synthesis to GDS only (`build/flow/results/asap7/imola_cqs/base/6_final.gds`) |
-| `make handoff` | the views for the chip in `build/handoff` (see the Integration notes) |
+| `make handoff` | the views for the chip in `build/handoff` (see the Integration notes), then their reading by two copies in a top netlist, which needs the sign-off timing of the same layout |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
 | `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
