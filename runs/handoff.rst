@@ -230,9 +230,16 @@ Open points
   that relies on its own derates does not see the block's margin on these
   paths.
 - The scan ports in functional mode were compared too: inputs +49.0 ps setup
-  at SS, outputs -28.0 ps setup at SS and -14.4 ps at FF. The output gap is
-  not explained. There is no model of scan shift, so shift timing at the chip
-  needs the netlist.
+  at SS, outputs -28.0 ps setup at SS and -14.4 ps at FF. Without derates the
+  scan outputs agree within 8 ps. The top derates a model's clock-to-output
+  arc whole, insertion included, where sign-off gives back the derate on the
+  clock path that the launching register shares with the reference register,
+  which most likely accounts for this gap and for the descriptors' outputs.
+  It was not traced path by path. There is no model of scan shift, so shift
+  timing at the chip needs the netlist.
+- The reading compares against whatever sign-off run it is given
+  (``HANDOFF_SIGNOFF``, by default the run of this build, else the copied
+  reference) and does not check that it timed the same layout.
 - The ``core_rst_n`` gap above is open.
 - The pin sides are held in ``scripts/check_views.tcl`` as the two documents
   give them, and a change of side in a document is not followed by the check.
