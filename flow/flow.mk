@@ -206,7 +206,7 @@ $(HANDOFF_DIR)/imola_cqs.spef: $(flow_results)/6_final.spef
 
 $(HANDOFF_DIR)/imola_cqs.lef: $(flow_results)/6_final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_lef.log 2>&1 \
+	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_lef.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_lef.log; exit 1; }
 
 # The models are timed without the driving cell of the inputs, which would
@@ -222,7 +222,7 @@ $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_resul
 	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
 	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$(HANDOFF_DIR)/imola_cqs_$*.lib \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/imola_cqs_$*.arrival \
-	  $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*.log 2>&1 \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*.log; exit 1; }
 
 # constraints that name no file outside themselves, resolved at the slow corner
@@ -232,7 +232,7 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/imola_cqs_$(mode).sdc): $(HANDOFF
 	  $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(handoff_arrivals) flow/handoff.tcl
 	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC="$(handoff_sdc_$*)" \
 	  HANDOFF_MODE=$* HANDOFF_LIBS="$(call check_libs,SS)" HANDOFF_ARRIVALS="$(handoff_arrivals)" HANDOFF_OUT=$@ \
-	  $(flow_router) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*_sdc.log 2>&1 \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*_sdc.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*_sdc.log; exit 1; }
 
 # the views read once as the chip reads them: two copies, one mirrored, timed
