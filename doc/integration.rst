@@ -313,8 +313,10 @@ netlist.
 ``make handoff`` then reads the views once as the chip will
 (``scripts/check_views.tcl``). It places two copies in a top netlist, the second
 mirrored east of the first, and fails if a signal pin of the abstract or of
-either copy lies off the side given in Port budgets and Clocks and resets, if a
-shape lies above M7, or if the abstract differs in size from the die. It then
+either copy lies off its side, if a shape lies above M7, or if the abstract
+differs in size from the die. The sides are read from the tables of this
+document (Clocks and resets, Port budgets) and of the Interface document
+(Streams), and a pin that they give no side, or two, fails too. It then
 times both copies' ports with the SS and FF models under the functional
 budgets and lists the slack of each interface beside sign-off's figure.
 

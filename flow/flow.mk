@@ -245,7 +245,7 @@ handoff_die = $$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { prin
 check_views = VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef VIEWS_LEF=$(2) \
 	VIEWS_LIB=$(HANDOFF_DIR)/imola_cqs_$(1).lib VIEWS_DRIVER_LIB=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
 	VIEWS_SDC=$(HANDOFF_DIR)/imola_cqs_func.sdc VIEWS_CORNER=$(1) VIEWS_DIE="$(handoff_die)" \
-	VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$(1) VIEWS_DIR=$(3) \
+	VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$(1) VIEWS_DIR=$(3) VIEWS_DOCS="doc/interface.rst doc/integration.rst" \
 	$(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
 
 check-views: $(handoff_views) $(flow_results)/6_final.def

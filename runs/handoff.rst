@@ -241,6 +241,8 @@ Open points
   (``HANDOFF_SIGNOFF``, by default the run of this build, else the copied
   reference) and does not check that it timed the same layout.
 - The ``core_rst_n`` gap above is open.
-- The pin sides are held in ``scripts/check_views.tcl`` as the two documents
-  give them, and a change of side in a document is not followed by the check.
+- The pin sides come from the side columns of the documents' tables, and the
+  scan ports from the words "on the south edge" in one cell. A port that the
+  documents place only in running text is not found, and fails the check as a
+  pin with no side.
 - The TT model was not read.

@@ -32,14 +32,7 @@ proc plain { name } {
   return [string map { \\ "" } $name]
 }
 
-# Sides as the Interface and Integration documents give them. A mirrored copy
-# turns west and east.
-set sides {
-  west  {cpl_* sqh_*}
-  east  {dsc_* crd_*}
-  north {ahb_* tick_1us}
-  south {core_clk core_rst_n scan_*}
-}
+# a mirrored copy turns west and east
 set mirrored { west east east west north north south south }
 
 # interfaces timed at the copies' ports
@@ -54,13 +47,77 @@ set interfaces {
   scan {scan_*}
 }
 
-proc expected_side { name } {
-  set found {}
-  foreach { side patterns } $::sides {
-    foreach pattern $patterns {
-      if { [string match $pattern $name] } {
-        lappend found $side
+# Pin sides are read from the list tables of the documents that have a side
+# column. A row whose side is "all" may name its edge in the ports cell, as
+# the scan ports do.
+proc read_sides { paths } {
+  set sides {}
+  foreach path $paths {
+    set rows {}
+    set row {}
+    foreach line [split [read_text $path] \n] {
+      if { [regexp {^\s*\* - (.*)$} $line -> cell] } {
+        if { [llength $row] } { lappend rows $row }
+        set row [list $cell]
+      } elseif { [llength $row] && [regexp {^\s+- (.*)$} $line -> cell] } {
+        lappend row $cell
+      } elseif { [llength $row] && [regexp {^\s{5,}(\S.*)$} $line -> more] } {
+        lset row end "[lindex $row end] $more"
+      } else {
+        if { [llength $row] } { lappend rows $row }
+        set row {}
+        if { [regexp {^\S} $line] || [regexp {list-table} $line] } {
+          lappend rows {}
+        }
       }
+    }
+    if { [llength $row] } { lappend rows $row }
+
+    set header {}
+    foreach row $rows {
+      if { [llength $row] == 0 } {
+        set header {}
+        continue
+      }
+      if { [llength $header] == 0 } {
+        set header $row
+        continue
+      }
+      set side_column [lsearch -exact $header side]
+      set port_column [lsearch -regexp $header {^ports?$}]
+      if { $side_column < 0 || $port_column < 0 } {
+        continue
+      }
+      set side [lindex $row $side_column]
+      set ports [lindex $row $port_column]
+      if { $side eq "all" } {
+        if { ![regexp {on the (west|east|north|south) edge} $ports -> side] } {
+          continue
+        }
+      } elseif { ![regexp {^(west|east|north|south)(,.*)?$} $side -> side] } {
+        stop "$path: side '$side' of '[string range $ports 0 40]' is not an edge"
+      }
+      set names [regexp -all -inline {``([a-z][a-z0-9_*]*)(?:\[\d+:\d+\])?``} $ports]
+      if { [llength $names] == 0 } {
+        stop "$path: no port in '[string range $ports 0 40]'"
+      }
+      foreach { - name } $names {
+        lappend sides $name $side
+      }
+    }
+  }
+  if { [llength $sides] == 0 } {
+    stop "no pin sides in $paths"
+  }
+  return $sides
+}
+
+proc expected_side { name } {
+  regsub {\[\d+\]$} $name "" base
+  set found {}
+  foreach { pattern side } $::sides {
+    if { [string match $pattern $base] && $side ni $found } {
+      lappend found $side
     }
   }
   return $found
@@ -91,7 +148,7 @@ proc touched { box outline } {
 }
 
 proc run_checks { } {
-  require { VIEWS_TECH_LEF VIEWS_LEF VIEWS_LIB VIEWS_DRIVER_LIB VIEWS_SDC VIEWS_CORNER VIEWS_DIE VIEWS_SIGNOFF VIEWS_DIR }
+  require { VIEWS_TECH_LEF VIEWS_LEF VIEWS_LIB VIEWS_DRIVER_LIB VIEWS_SDC VIEWS_CORNER VIEWS_DIE VIEWS_SIGNOFF VIEWS_DIR VIEWS_DOCS }
   set corner $::env(VIEWS_CORNER)
   foreach path [list $::env(VIEWS_TECH_LEF) $::env(VIEWS_LEF) $::env(VIEWS_LIB) $::env(VIEWS_DRIVER_LIB) \
       $::env(VIEWS_SDC) $::env(VIEWS_SIGNOFF)/sta.tsv] {
@@ -100,6 +157,8 @@ proc run_checks { } {
     }
   }
   file mkdir $::env(VIEWS_DIR)
+  set ::sides [read_sides $::env(VIEWS_DOCS)]
+  puts "NOTE sides from the documents: $::sides"
 
   # technology and abstract
   read_lef $::env(VIEWS_TECH_LEF)
@@ -281,6 +340,10 @@ proc run_checks { } {
       }
       set pin [$mterm getName]
       set expected [expected_side $pin]
+      if { [llength $expected] != 1 } {
+        lappend wrong "$name/$pin ([llength $expected] sides given)"
+        continue
+      }
       if { $orient eq "MY" } {
         set expected [dict get $::mirrored $expected]
       }
