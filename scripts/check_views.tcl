@@ -454,7 +454,6 @@ proc run_checks { } {
   foreach side { max min } {
     foreach end [find_timing_paths -path_delay $side -group_path_count 1000000] {
       set pin [$end pin]
-      set start [get_property $end startpoint]
       set end_name [plain [get_full_name $pin]]
       if { [$pin is_top_level_port] } {
         set key [list [interface_of $end_name] out]
