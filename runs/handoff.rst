@@ -219,8 +219,12 @@ difference of about 13 ps.
 
 ``core_rst_n`` to the core registers reads 33 ps less slack in the SS model
 than in the block without derates (279.5 against 312.8 ps at
-``u_bank[7].ctx_result[28]``). This is not explained. The model is the
-pessimistic side here.
+``u_bank[7].ctx_result[28]``). Timed as the model was written, with no driving
+cell, the block's worst such path (to ``u_bank[6].ctx_result[28]``, 607 ps of
+reset tree) gives 402.9 ps from the port to the register against the model's
+setup arc of 401.2 ps, so the model is true to that session. With the
+``BUFx4_ASAP7_75t_R`` in front of the port the block reads 26 ps more slack,
+which is not explained. The model is the pessimistic side here.
 
 Open points
 -----------
