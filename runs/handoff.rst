@@ -195,8 +195,8 @@ more slack.
      - 566.1 / 563.5 / +2.6
      - 64.1 / 39.3 / +24.8
 
-The inputs read 20 to 63 ps more slack in the models than at sign-off. The
-models are written without the block's 5% OCV derates, and the derates that
+The inputs read more slack in the models than at sign-off, 22 to 63 ps of
+setup on the streams at SS and up to 41 ps of hold. The models are written without the block's 5% OCV derates, and the derates that
 the top applies reach the models' delay arcs but not their setup and hold
 arcs. At sign-off the late and early derates act on the reference register's
 arrival, the data path and the capturing register's clock, so the gap grows
@@ -205,8 +205,8 @@ sides were timed again without the global derates (the block in the router's
 timer from the same layout). Input setup then agreed within 3.5 ps on every
 interface but AHB (+7.9 ps at SS) and the core reset.
 
-The outputs agree within 4 ps, except the descriptors' hold (12.3 ps less at
-SS, 9.0 at FF). The close match is partly a cancellation. Without derates on
+The outputs agree within 4 ps, except the descriptors (6.2 ps less setup and
+12.3 ps less hold at SS, 9.0 ps less hold at FF). The close match is partly a cancellation. Without derates on
 either side the stream outputs and most input holds read 11 to 16 ps more
 slack at SS and 5 to 9 ps more at FF, and AHB stays within 5 ps. The worst
 outputs of the four streams are the readies and ``dsc_valid``, reached from
@@ -242,8 +242,8 @@ Open points
   It was not traced path by path. There is no model of scan shift, so shift
   timing at the chip needs the netlist.
 - The reading compares against whatever sign-off run it is given
-  (``HANDOFF_SIGNOFF``, by default the run of this build, else the copied
-  reference) and does not check that it timed the same layout.
+  (``HANDOFF_SIGNOFF``, by default the run of this build, else
+  ``build/signoff-ref``) and does not check that it timed the same layout.
 - The ``core_rst_n`` gap above is open.
 - The pin sides come from the side columns of the documents' tables, and the
   scan ports from the words "on the south edge" in one cell. A port that the
