@@ -248,7 +248,7 @@ delay. A reader must propagate the clock into a model for its
 The chip's derates reach the models' delay arcs but not their setup and hold
 arcs. At the block's inputs the models therefore read up to 63 ps more setup
 slack and up to 41 ps more hold slack than the block's sign-off at SS, and up
-to 37 and 27 ps more at FF. The stream and AHB outputs agree with sign-off
+to 38 and 27 ps more at FF. The stream and AHB outputs agree with sign-off
 within 13 ps.
 
 .. list-table::
