@@ -178,14 +178,19 @@ check-place-case: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl flow/chec
 	grep -q '^FAIL constrained endpoints' $(FLOW_BUILD)/check_place_case.log
 
 # hand-off views: GDS, LEF abstract, a timing model for each corner, the
-# netlist, the parasitics and the constraints of both modes
+# netlist, the parasitics and standalone constraints of both modes
 HANDOFF_DIR ?= $(abspath $(or $(BUILD),build))/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
-handoff_views := $(addprefix $(HANDOFF_DIR)/imola_cqs,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-	$(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc imola_cqs.sdc)
+HANDOFF_MODES := func shift
+handoff_views := $(addprefix $(HANDOFF_DIR)/imola_cqs,.gds .lef .v .spef \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+handoff_arrivals := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/imola_cqs_$(corner).arrival)
+handoff_sdc_func := constraints/func.sdc constraints/imola_cqs.sdc
+handoff_sdc_shift := constraints/shift.sdc
 
-.PHONY: handoff
-handoff: $(handoff_views)
+.PHONY: handoff check-views check-views-case
+handoff: $(handoff_views) check-views check-views-case
 
 $(HANDOFF_DIR)/imola_cqs.gds: $(flow_results)/6_final.gds
 	@mkdir -p $(@D)
@@ -199,23 +204,60 @@ $(HANDOFF_DIR)/imola_cqs.spef: $(flow_results)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF_DIR)/imola_cqs.lef: $(flow_results)/6_final.odb flow/handoff.tcl
-	@mkdir -p $(@D)
-	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -exit flow/handoff.tcl > $(@:.lef=_lef.log) 2>&1 \
-	  || { tail -5 $(@:.lef=_lef.log); exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DB=$< HANDOFF_OUT=$@ $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_lef.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_lef.log; exit 1; }
 
 # The models are timed without the driving cell of the inputs, which would
 # count into every arc, and without the block's 5% OCV derates, which the
 # chip applies in its own timing. The SRAMs' own derates stay.
-$(HANDOFF_DIR)/model.sdc: constraints/func.sdc constraints/imola_cqs.sdc
+$(HANDOFF_WORK)/model.sdc: $(handoff_sdc_func)
 	@mkdir -p $(@D)
 	cat $^ | grep -v -E -e '^set_driving_cell' -e '^set_timing_derate -(early|late) [0-9.]+$$' > $@
 
-$(HANDOFF_DIR)/imola_cqs_%.lib: $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
-	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
-	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$@ \
-	  $(flow_router) -no_init -exit flow/handoff.tcl > $(@:.lib=.log) 2>&1 || { tail -5 $(@:.lib=.log); exit 1; }
+# each model session also measures the mean clock arrival of its corner
+$(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
+	  $(HANDOFF_WORK)/model.sdc flow/handoff.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
+	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$(HANDOFF_DIR)/imola_cqs_$*.lib \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/imola_cqs_$*.arrival \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*.log; exit 1; }
+
+# constraints that name no file outside themselves, resolved at the slow corner
+$(HANDOFF_DIR)/imola_cqs_func.sdc: $(handoff_sdc_func)
+$(HANDOFF_DIR)/imola_cqs_shift.sdc: $(handoff_sdc_shift)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/imola_cqs_$(mode).sdc): $(HANDOFF_DIR)/imola_cqs_%.sdc: \
+	  $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(handoff_arrivals) flow/handoff.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC="$(handoff_sdc_$*)" \
+	  HANDOFF_MODE=$* HANDOFF_LIBS="$(call check_libs,SS)" HANDOFF_ARRIVALS="$(handoff_arrivals)" HANDOFF_OUT=$@ \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*_sdc.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*_sdc.log; exit 1; }
+
+# the views read once as the chip reads them: two copies, one mirrored, timed
+# at the slow and fast corners against sign-off's figures of the same layout
+HANDOFF_SIGNOFF ?= $(if $(wildcard $(SIGNOFF_OUT)/timing/func),$(SIGNOFF_OUT),$(BUILD)/signoff-ref)
+HANDOFF_VIEW_CORNERS := SS FF
+HANDOFF_LEF ?= $(HANDOFF_DIR)/imola_cqs.lef
+handoff_die = $$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
+	$(flow_results)/6_final.def)
+check_views = VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef VIEWS_LEF=$(2) \
+	VIEWS_LIB=$(HANDOFF_DIR)/imola_cqs_$(1).lib VIEWS_DRIVER_LIB=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+	VIEWS_SDC=$(HANDOFF_DIR)/imola_cqs_func.sdc VIEWS_CORNER=$(1) VIEWS_DIE="$(handoff_die)" \
+	VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$(1) VIEWS_DIR=$(3) VIEWS_DOCS="doc/interface.rst doc/integration.rst" \
+	$(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
+
+check-views: $(handoff_views) $(flow_results)/6_final.def
+	@for corner in $(HANDOFF_VIEW_CORNERS); do \
+	  $(call check_views,$${corner},$(HANDOFF_LEF),$(HANDOFF_WORK)/views_$${corner}) > $(HANDOFF_WORK)/views_$${corner}.log 2>&1; \
+	  $(call check_verdict,$(HANDOFF_WORK)/views_$${corner}.log) || exit 1; \
+	done
+
+# the same reading must fail on an abstract with one west pin moved east
+check-views-case: $(handoff_views) $(flow_results)/6_final.def
+	tclsh tests/cases/pin_wrong_side.tcl $(HANDOFF_DIR)/imola_cqs.lef cpl_valid $(HANDOFF_WORK)/cases/pin_wrong_side.lef
+	! $(call check_views,SS,$(HANDOFF_WORK)/cases/pin_wrong_side.lef,$(HANDOFF_WORK)/cases) \
+	  > $(HANDOFF_WORK)/cases/pin_wrong_side.log 2>&1
+	grep '^FAIL views_pin_sides 1 ' $(HANDOFF_WORK)/cases/pin_wrong_side.log
+	grep '^FAIL views_placed_sides 2 ' $(HANDOFF_WORK)/cases/pin_wrong_side.log
