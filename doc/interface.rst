@@ -338,6 +338,10 @@ For a queue with no response and at least one credit, and no other traffic,
 ``dsc_valid`` rises for its capsule at most 14 cycles after the cycle in which
 the completion was accepted.
 
+SQ-head updates do not count as other traffic here. They can hold the capsule
+back by three cycles (see Where requests meet), so where SQ-head updates are
+accepted, to any queues and as often as every cycle, the bound is 17 cycles.
+
 Coalescing
 ~~~~~~~~~~
 
@@ -421,6 +425,8 @@ Where requests meet
      - the new quantum takes effect at the queue's next refill (joining the list or its deficit reaching zero), never changes the deficit it holds, and the order against grants is free
    * - SQ-head update racing a capsule on its queue
      - the capsule carries the new or the old SQ head; an update accepted 16 or more cycles before ``dsc_valid`` first rises for the capsule is always seen
+   * - SQ-head updates meeting capsules of queues in the same bank (equal queue bits 2:0)
+     - the two are served in turn while both wait, so updates hold back any one capsule by at most three cycles in all, however long they keep coming
    * - write and read on one response-buffer macro
      - the write goes first and the read waits a cycle
    * - activations from several banks in one cycle

@@ -191,6 +191,22 @@ their own buffer. To avoid overflowing it, the completion and credit intakes sta
 activations that the operations already in the pipelines can cause. SQ-head
 updates cause no activation and are not stalled by this rule.
 
+The single port of each status macro serves its users in this order of priority:
+
+#. a write-back that must drain because the buffer is full and the operation in
+   the loop matches neither entry,
+#. the scrub,
+#. capsule reads and SQ-head updates, in turn,
+#. write-backs in idle cycles.
+
+The turn belongs to one of the two kinds and passes to the other whenever the
+port takes one of them while both wait. It starts with SQ-head updates after
+reset. A forced drain can only follow a cycle in which the port took an
+operation, so a capsule read waits behind SQ-head updates for three cycles at
+most: the drain forced by an update taken in the cycle before, one update, and
+the drain that this update forces. The Interface document gives this bound
+(Where requests meet).
+
 Scheduler
 ---------
 
@@ -314,6 +330,10 @@ the design spends 10.
      - stamp and flag
    * - 10
      - ``dsc_valid`` high
+
+SQ-head updates to the queue's bank can delay the status read by three cycles
+(see Bank pipelines), so the path takes 13 cycles under them, within the
+Interface document's 17.
 
 This path crosses four crossbar legs: the append, the activation, the turn read
 and the grant. A register stage on a leg costs a cycle of latency, and the four
