@@ -63,7 +63,8 @@
       "+test=limits",
       "+test=coalesce",
       "+test=races",
-      "+test=link_storm"
+      "+test=link_storm",
+      "+test=sq_head"
     ]
   },
   "spec": "doc/interface.rst",
