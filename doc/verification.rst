@@ -79,8 +79,9 @@ and then follows the outcome that the block took.
    * - solicited event
      - set exactly when the count or age reaches a threshold in force, or more pending is 0
 
-The Interface document bounds only the SQ-head race in cycles. The testbench
-uses these bounds of its own for the other cases.
+In cycles the Interface document bounds only the SQ-head race, the idle-queue
+latency and what SQ-head updates cost that latency. The testbench uses these
+bounds of its own for the other cases.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,9 @@ uses these bounds of its own for the other cases.
    * - AHB time-out
      - 400 AHB cycles
      - longest wait on one access
+   * - stream gap
+     - 16 cycles
+     - longest time between two descriptors while one bank streams written responses with credits
 
 Port checks
 -----------
@@ -121,9 +125,10 @@ These checks hold in every run, besides the descriptor checks.
   ``VERSION`` and ``STATUS`` answer with no wait state.
 - The assertion ``latency_idle_queue`` checks that ``dsc_valid`` rises at most 14
   cycles after a completion is accepted for a queue with a credit, while no
-  response is held, no other word is taken and no AHB access is under way. Each
-  run probes at least one idle queue, and a run in which no completion met these
-  conditions fails.
+  response is held, no completion or credit return is taken and no AHB access is
+  under way. Where an SQ-head update was taken in the quiet time or during the
+  wait, the bound is 17 cycles. Each run probes at least one idle queue, and a
+  run in which no completion met these conditions fails.
 - Whenever a case waits for the traffic to drain, every queue that holds a
   response and a credit must send within 20,000 cycles, and no descriptor may
   follow in the 40 quiet cycles after.
@@ -290,20 +295,29 @@ and ``BENCH PASS`` or ``BENCH FAIL`` last.
      - ``link_storm``
      - with ``dsc_ready`` low behind 8 eligible queues, 100 queues of one bank hold a response and no credit and 100 more a credit and no response, then credits go to the first group and completions to the second in the same cycles. All 216 responses must leave once ``dsc_ready`` rises. Done in bank 0, in bank 5, and with both groups spread over all banks. A fourth round spreads the groups again with ``dsc_ready`` high, while eight queues with 20 responses each requeue and the groups join one pair every four cycles, so that a completion, a credit return and a requeue can activate queues in the same cycle. A fifth round repeats the fourth on its idle queues, with the requeued queues taken below 1024 (one in each bank), because the requeue is the third activation of such a cycle and its queue number becomes a list tail
      - Design review 5
+   * - ``+test=sq_head``
+     - ``sq_head_stream``
+     - in each bank, four queues hold 16 written responses each, get 16 credits each and send their 64 capsules, first with no SQ-head updates, then with an update offered in every cycle to two of the four queues, then to those two and six idle queues of the bank. No two descriptors may be more than 16 cycles apart. The case comes first after reset, so every bank's status port turn starts with the updates
+     - Where requests meet (SQ-head updates and capsules)
+   * -
+     - ``sq_head_latency``
+     - after a core reset, an idle queue of each bank with a credit takes one completion while an update is offered in every cycle to it and one other queue of the bank, and again with eight queues of the bank. The latency assertion applies its 17-cycle bound
+     - Latency, Where requests meet
 
 Sign-off allows 40 s for all runs together, since the netlist simulations and
-the mutant check repeat them. The ten runs take 2.8 s in Verilator at the
-default period (0.7 s for the longest, ``races`` and ``limits``), after a build of
-about two minutes. Verilator measures 1.751 cycles per capsule for the workload
-and 1.710 with mixed quanta, the simulator 1.741 and 1.731.
+the mutant check repeat them. The eleven runs take 2.5 s in Verilator at the
+default period (0.5 s for the longest, ``limits`` and ``races``, and 0.12 s for
+``sq_head``), after a build of two to three minutes. Both Verilator and the
+simulator measure 1.741 cycles per capsule for the workload and 1.731 with mixed
+quanta.
 
 Mutants
 -------
 
 The sign-off's mutant check draws 30 single-bit mutants over all modules and 20
 more in control logic, and counts one as caught when a run fails or hangs. The
-bars are 85% and 70%. The group takes about 230 s, most of it for building the
-mutated bench.
+bars are 85% and 70%. The group takes about 230 s on eight cores and 360 s on
+four, most of it for building the mutated bench.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +331,17 @@ mutated bench.
    * - with them (commit b3d4607)
      - 27 of 30 (90%)
      - 14 of 20 (70%)
+   * - again before ``+test=sq_head`` (commit 8263209)
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+   * - with ``+test=sq_head`` (commit 9cfa8b0)
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
 
-Both runs drew the same mutants, and set aside numbers 9 and 12 (a response
-buffer write enable and a status macro address bit) by the check's own rule.
-Three survivors of the first run are caught now.
+All runs drew the same mutants with the default seed, and set aside numbers 9
+and 12 (a response buffer write enable and a status macro address bit) by the
+check's own rule. The last two ran with ``--only mutants`` on four cores and took
+412 s and 361 s. Four survivors of the first run are caught now.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +363,13 @@ Three survivors of the first run are caught now.
      - ``cqs_ctx_bank``, bank 3 loop result
      - a head advance reports to window slot 0 instead of its own, so the slot of a visit with quantum 2 or more is never freed
      - ``mixed_quanta`` (the scheduler stops)
+   * - 104
+     - ``cqs_bank_xbar``, status port turn, bank 7
+     - the turn changes only when the port refuses both kinds, so after reset SQ-head updates keep priority while both are taken, and a flood of updates to queues of bank 7 holds back every capsule of bank 7 and every descriptor behind it
+     - ``sq_head_stream`` (no descriptor in 1,024 cycles) and ``sq_head_latency``
 
-The nine survivors below change no port behaviour that the Interface document
-defines. Six cannot change any port at all, and three change only the cycle in
+The eight survivors below change no port behaviour that the Interface document
+defines. Five cannot change any port at all, and three change only the cycle in
 which something happens inside the block, where the Interface document leaves
 the timing free. The check could not prove them within its time limit, so they
 stay in the count.
@@ -373,16 +398,36 @@ stay in the count.
      - A link write that the bank does not take in its first cycle is withdrawn and offered again a cycle later. Links land later, and until then the scheduler's own copy overrides the next field it reads. With the change every run passes, at 1.762 and 1.709 cycles per capsule.
    * - 95
      - ``cqs_bank_xbar``, status port turn
-     - The turn between capsule and SQ-head operations on one status port is set in every cycle from the last pick, not only when both were waiting and one was taken. Neither kind waits more than a cycle or two. The order between them is the bank's choice.
+     - The turn between capsule and SQ-head operations on one status port is set in every cycle from the last pick, not only when both were waiting and one was taken. While both wait they are still served in turn, so the three-cycle bound of the Interface document holds, and ``sq_head`` passes with the change. Outside contention the turn only says which kind goes first, and that is the bank's choice.
    * - 101
      - ``cqs_ahb_regs``, read data register
      - The register is reloaded from the core's read value in every cycle except the one in which a core access finishes. That value changes only with the core's acknowledge, at least two AHB cycles before the finish, so every read data phase still ends with the same data. ``ahb_hrdata`` differs only in cycles in which no read data phase ends, where AHB-Lite gives it no meaning.
-   * - 104
-     - ``cqs_bank_xbar``, status port turn, bank 7
-     - The turn changes only when the port refuses both kinds, so while both are taken the same kind keeps priority, and after reset that is the SQ-head update. A continuous stream of SQ-head updates to queues of bank 7 can then hold back every capsule of bank 7 and, because descriptors leave in grant order, every descriptor. The Interface document bounds neither that delay nor the share between the two kinds, so no case can fail it (see Limits of the testbench).
    * - 105
      - ``cqs_bank_xbar``, initialization row
      - Bit 3 of the row counter is read inverted, also by its own increment. The counter then visits the 256 rows in another order and still reaches 0xFF in cycle *R* + 255, so the core becomes ready in cycle *R* + 256 as before. No transfer is accepted during initialization, so no port can see the order.
+
+Mutants 5, 93 and 94 move internal events in time, so only a bound in cycles
+at the ports could show them. None of those in the Interface document can:
+
+- The idle-queue latency of 14 cycles, and of 17 under SQ-head updates, is
+  judged with no AHB access and no other completion or credit return, so no
+  quantum access (5) and no link write (94) falls in its window. Mutant 93
+  keeps a bank's status write-back buffer full. A full buffer forces a drain
+  only after the port has taken an operation, never before the capsule read of
+  an idle queue, and under a flood of SQ-head updates the buffer is full with or
+  without the change, which the three-cycle bound already allows for.
+- The workload runs at 1.741 cycles per capsule, 13% inside the sustained rate
+  of 2.0. It moved by less than 1% with 93 and ran at 1.762 with 94, and it
+  makes no quantum access.
+- The single-bank rate is measured, not bounded.
+- The AHB time-out is 400 AHB cycles. Mutant 5 also loses the urgency of a
+  refused quantum access, because the access is withdrawn in every other cycle
+  and its wait count starts again. It could reach the time-out only if the
+  bank's scheduler reads, head advances and link writes took the port in every
+  cycle in which the access is offered, for about 850 core cycles. 40 quantum
+  writes to a queue of the bank during a single-queue stream (quantum 255) took
+  at most 7 wait states in banks 0, 3 and 6, with and without the change, so no
+  case was added for it.
 
 A second draw of the same check (seed 2) on commit b3d4607 catches 27 of 30
 (90%) and 19 of 20 (95%), after proving two more equivalent. Its four survivors
@@ -422,12 +467,16 @@ Limits of the testbench
 - The 64-cycle write bound is checked exactly only in
   ``append_behind_bank_stream``. Elsewhere the more-pending check allows 128
   cycles, because the cycle in which a grant is decided is not seen at the ports.
-- Nothing bounds how long SQ-head updates to one bank can hold back its capsules,
-  so a stream of updates to one bank that stops every descriptor would pass
-  (mutant 104). The Interface document would need a bound, such as capsules and
-  SQ-head updates on one bank being served in turn.
+- The turn between capsules and SQ-head updates is checked through the latency
+  under a flood of updates, measured at 14 cycles against the bound of 17. A
+  change that held a capsule back by up to three cycles more than the Interface
+  document allows would pass. The floods start from the turn's reset state and
+  run without ticks, so a turn that goes wrong only after a scrub or after other
+  status traffic would pass too. The 16-cycle stream gap is the testbench's own
+  bound (6 and 7 cycles measured, 6 with no updates).
 - The latency of a quantum access and the cycle of a bank's internal writes are
-  not checked beyond the AHB time-out, so mutants 5, 93 and 94 survive.
+  not checked beyond the AHB time-out, so mutants 5, 93 and 94 survive. No bound
+  of the Interface document can show them (see Mutants).
 - Near 4,095 credits, a credit return that races a grant may or may not
   saturate. The cases keep such returns apart from grants, so ``CRD_OVF`` is
   checked only where the order is fixed.
