@@ -39,9 +39,9 @@ Still open, outside what sign-off judges:
 - The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them.
   A second draw (`--seed 2`) of 71 windows was clean too; the rest are not
   checked.
-- Nine mutants survive, six of them argued to change nothing at the ports and
+- Eight mutants survive, five of them argued to change nothing at the ports and
   three timing only (doc/verification.rst, section Mutants). Control logic
-  stands exactly at its 70% bar.
+  stands at 75%, one mutant above its 70% bar.
 
 ## Targets and results
 
@@ -64,10 +64,11 @@ script run by `make signoff` after it.
 | DRC (stock classes aside), LVS | clean | 0 markers; LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | held by a bench assertion in every run | bench |
+| the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`, commit 9cfa8b0) | bench |
 | die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.2% final | own |
 | placed instances | about 50,000 | 41,528 cells (no fill, decap or tap) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off |
-| mutants caught | 85%, 70% in control logic | 90%, 70% | sign-off |
+| mutants caught | 85%, 70% in control logic | 90%, 75% (mutants group alone, commit 9cfa8b0) | sign-off |
 | scan shift through every chain | no mismatch | 0 over 16 chains | own |
 | control outputs after reset, four-state | none unknown | 0 of 2,012 samples | own |
 | equivalence, RTL to final netlist | proved | proved | sign-off |
