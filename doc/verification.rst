@@ -438,6 +438,12 @@ than when a command starts. The held fields change only once the core has
 finished and dropped its busy level, so the copy is the same in simulation, and
 only the crossing check can judge the last one.
 
+The same draw on commit e13ac0d catches 28 of 30 (93%) and 19 of 20 (95%), in
+317 s on four cores. The status port turn of bank 2 is caught by
+``sq_head_stream``: there the capsules keep priority, and an SQ-head update to a
+sending queue of bank 2 waits past its 16-cycle window, so a descriptor carries
+the older SQ head.
+
 Assertions in the design
 ------------------------
 
