@@ -237,7 +237,7 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/imola_cqs_$(mode).sdc): $(HANDOFF
 
 # the views read once as the chip reads them: two copies, one mirrored, timed
 # at the slow and fast corners against sign-off's figures of the same layout
-HANDOFF_SIGNOFF ?= $(if $(wildcard $(SIGNOFF_OUT)/timing/func),$(SIGNOFF_OUT),$(BUILD)/signoff-ref)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_VIEW_CORNERS := SS FF
 HANDOFF_LEF ?= $(HANDOFF_DIR)/imola_cqs.lef
 handoff_die = $$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
@@ -248,7 +248,13 @@ check_views = VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef VIEWS_
 	VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$(1) VIEWS_DIR=$(3) VIEWS_DOCS="doc/interface.rst doc/integration.rst" \
 	$(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
 
+# the sign-off figures compared must come from a run on this layout's DEF
 check-views: $(handoff_views) $(flow_results)/6_final.def
+	@python3 -c 'import hashlib, json, sys; \
+	  inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
+	  digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	  sys.exit(0 if digest in inputs.values() else "check_views: FAIL " + sys.argv[1] + " did not time " + sys.argv[2])' \
+	  $(HANDOFF_SIGNOFF)/report.json $(flow_results)/6_final.def
 	@for corner in $(HANDOFF_VIEW_CORNERS); do \
 	  $(call check_views,$${corner},$(HANDOFF_LEF),$(HANDOFF_WORK)/views_$${corner}) > $(HANDOFF_WORK)/views_$${corner}.log 2>&1; \
 	  $(call check_verdict,$(HANDOFF_WORK)/views_$${corner}.log) || exit 1; \
