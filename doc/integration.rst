@@ -38,13 +38,12 @@ skew, so that it balances with its neighbours on the same clock root. The
 measured insertion delay comes with the timing model.
 
 The table gives the insertion delay of ``core_clk`` as the block's clock check
-(``make check-clock``) measured it on the layout of d2cb1de, the layout of the
-last whole sign-off run. Insertion counts from the input of the
-``BUFx4_ASAP7_75t_R`` that drives the clock port to each register and SRAM
-clock pin, without OCV derates, and skew is the spread between the earliest
-and the latest of these pins. The mean arrival is the mean over the registers,
-counted from the block's clock pin with no driver, and is the figure that the
-port budgets count from.
+(``make check-clock``) measured it on the layout of the release-bar sign-off run
+(commit d6ba17b). Insertion counts from the input of the ``BUFx4_ASAP7_75t_R``
+that drives the clock port to each register and SRAM clock pin, without OCV
+derates, and skew is the spread between the earliest and the latest of these
+pins. The mean arrival is the mean over the registers, counted from the block's
+clock pin with no driver, and is the figure that the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -55,27 +54,29 @@ port budgets count from.
      - skew (ps)
      - mean arrival from the pin (ps)
    * - SS
-     - 259.3
-     - 309.0
-     - 49.7
-     - 254.5
+     - 256.7
+     - 304.0
+     - 47.3
+     - 250.3
    * - TT
-     - 190.1
-     - 236.5
-     - 46.4
-     - 192.3
+     - 187.9
+     - 228.9
+     - 41.1
+     - 188.2
    * - FF
-     - 151.7
-     - 197.5
-     - 45.8
-     - 158.1
+     - 149.4
+     - 189.3
+     - 39.9
+     - 154.1
 
 Each timing model gives the insertion delay as its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``core_clk`` and ``ahb_hclk``, tabulated by the
-transition at the clock pin. Behind the same driver the models give 245.4 and
-309.8 ps at SS and 145.3 and 197.9 ps at FF. The maximum agrees with the check
-within 1 ps. The model's minimum is 6 to 14 ps lower because it takes each
-pin's early arrival, where the check takes the late one.
+transition at the clock pin. At a transition of 0 ps they are 231.3 and
+290.2 ps at SS, 171.6 and 220.4 ps at TT, and 137.8 and 183.2 ps at FF. Behind
+the same driver the models give 243.5 and 304.8 ps at SS and 143.3 and 189.8 ps
+at FF, so the maximum agrees with the check within 1 ps. The model's minimum is
+6 to 13 ps lower because it takes each pin's early arrival, where the check
+takes the late one.
 
 Both resets are asserted and released on an edge of their own clock and are used
 inside the block without a synchronizer. ``core_rst_n`` gates ``cpl_ready``,
@@ -246,17 +247,21 @@ Hand-off views
 ``make handoff`` writes the views to ``build/handoff`` from the final layout.
 Each timing model is written in a session of its own corner, from the
 functional constraints without the inputs' driving cell, which would count into
-every arc, and without the block's 5% OCV derates, which the chip applies in its
-own timing. The SRAMs' own derates stay in. The models time the clock tree as
-built, so their clock-to-output and setup arcs contain the measured insertion
-delay. A reader must propagate the clock into a model for its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs to count.
+every arc. The block's 5% OCV derates and the SRAMs' own derates stay in, so
+the models' setup and hold arcs carry the block's on-chip variation. The chip
+derates the models' delay arcs as it derates its own cells, as for any cell.
+The models time the clock tree as built, so their clock-to-output and setup
+arcs contain the measured insertion delay. A reader must propagate the clock
+into a model for its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs to
+count.
 
-The chip's derates reach the models' delay arcs but not their setup and hold
-arcs. At the block's inputs the models therefore read up to 63 ps more setup
-slack and up to 41 ps more hold slack than the block's sign-off at SS, and up
-to 38 and 27 ps more at FF. The stream and AHB outputs agree with sign-off
-within 13 ps.
+Read as the chip reads them (``make handoff``, runs/handoff.rst), the models
+agree with the block's sign-off within 13 ps at the stream and AHB outputs and
+within 2 ps at the AHB inputs. At the inputs of the ``core_clk`` domain they
+read up to 43 ps more setup slack and up to 21 ps more hold slack than sign-off
+at SS, and up to 30 and 17 ps more at FF. The block's own sign-off figures are
+the ones that hold, and the chip must keep that difference as margin at those
+inputs.
 
 .. list-table::
    :header-rows: 1

@@ -210,11 +210,12 @@ $(HANDOFF_DIR)/imola_cqs.lef: $(flow_results)/6_final.odb flow/handoff.tcl
 	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_lef.log; exit 1; }
 
 # The models are timed without the driving cell of the inputs, which would
-# count into every arc, and without the block's 5% OCV derates, which the
-# chip applies in its own timing. The SRAMs' own derates stay.
+# count into every arc. They keep the block's 5% OCV derates, because the
+# chip's derates never reach a model's setup and hold checks, and the chip
+# sets no derate of its own on the block's instances.
 $(HANDOFF_WORK)/model.sdc: $(handoff_sdc_func)
 	@mkdir -p $(@D)
-	cat $^ | grep -v -E -e '^set_driving_cell' -e '^set_timing_derate -(early|late) [0-9.]+$$' > $@
+	cat $^ | grep -v -E -e '^set_driving_cell' > $@
 
 # each model session also measures the mean clock arrival of its corner
 $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \

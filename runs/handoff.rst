@@ -226,13 +226,118 @@ setup arc of 401.2 ps, so the model is true to that session. With the
 ``BUFx4_ASAP7_75t_R`` in front of the port the block reads 26 ps more slack,
 which is not explained. The model is the pessimistic side here.
 
+Release layout, models with the block's derates
+-----------------------------------------------
+
+The figures above are those of the layout of d2cb1de, with models written
+without the block's derates. On the release layout (commit d6ba17b, the
+release-bar run of a fresh clone, where ``make handoff`` passed in 22 s) the
+models were then written with the block's 5% OCV derates kept, because the
+chip's derates cannot reach a model's setup and hold arcs. The delay arcs of a
+model came out unchanged, and the top still derates them as cells. The
+reading was made on the same layout in the project's checkout, with sign-off's
+figures of the whole run of 1e6ccb0, whose DEF is the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - SS setup, model / sign-off / difference (ps)
+     - SS hold
+     - FF setup
+     - FF hold
+   * - completions in
+     - 137.4 / 113.1 / +24.3
+     - 110.6 / 94.4 / +16.2
+     - 307.7 / 292.8 / +15.0
+     - 48.3 / 35.3 / +13.1
+   * - completions out
+     - 132.6 / 127.8 / +4.7
+     - 153.3 / 157.3 / -4.0
+     - 218.9 / 216.5 / +2.3
+     - 80.6 / 82.9 / -2.3
+   * - SQ-head in
+     - 83.5 / 60.4 / +23.1
+     - 75.3 / 58.5 / +16.8
+     - 350.1 / 334.7 / +15.5
+     - 34.8 / 21.4 / +13.4
+   * - SQ-head out
+     - 214.9 / 215.0 / -0.1
+     - 161.7 / 162.1 / -0.4
+     - 303.3 / 303.0 / +0.3
+     - 84.0 / 84.2 / -0.2
+   * - credits in
+     - 116.0 / 73.4 / +42.6
+     - 106.6 / 87.9 / +18.7
+     - 384.2 / 353.8 / +30.4
+     - 45.7 / 30.1 / +15.6
+   * - credits out
+     - 124.4 / 127.7 / -3.3
+     - 285.0 / 282.5 / +2.5
+     - 285.5 / 286.9 / -1.3
+     - 153.3 / 156.3 / -3.0
+   * - descriptors in
+     - 346.6 / 329.1 / +17.5
+     - 126.2 / 105.4 / +20.8
+     - 536.5 / 524.7 / +11.8
+     - 52.6 / 35.9 / +16.7
+   * - descriptors out
+     - 138.0 / 137.9 / 0.0
+     - 125.3 / 138.0 / -12.7
+     - 321.4 / 321.0 / +0.5
+     - 57.0 / 67.4 / -10.4
+   * - AHB in
+     - 772.1 / 771.8 / +0.3
+     - 33.6 / 35.2 / -1.6
+     - 1085.7 / 1085.6 / +0.1
+     - 9.9 / 9.9 / 0.0
+   * - AHB out
+     - 181.9 / 182.3 / -0.5
+     - 53.2 / 52.9 / +0.2
+     - 217.6 / 217.8 / -0.3
+     - 26.7 / 26.5 / +0.1
+   * - tick in
+     - 365.4 / 343.9 / +21.5
+     - 79.3 / 61.1 / +18.2
+     - 455.5 / 441.8 / +13.7
+     - 36.8 / 21.8 / +15.0
+   * - core reset in
+     - 143.4 / 124.5 / +18.9
+     - 68.0 / 55.7 / +12.3
+     - 535.2 / 545.6 / -10.4
+     - 30.0 / 19.4 / +10.5
+   * - scan in
+     - 306.4 / 276.8 / +29.6
+     - 72.4 / 54.7 / +17.7
+     - 432.6 / 412.3 / +20.2
+     - 33.1 / 19.4 / +13.7
+   * - scan out
+     - 218.3 / 252.5 / -34.2
+     - 151.1 / 165.2 / -14.1
+     - 402.9 / 421.6 / -18.7
+     - 66.6 / 75.4 / -8.8
+
+Keeping the derates took the largest input gap from +80.8 to +42.6 ps (credits
+at SS, models without and with derates on the release layout), and the AHB
+inputs now agree within 2 ps. The outputs are as before. The inputs of the
+``core_clk`` domain still read 12 to 43 ps more slack than sign-off. The
+likely rest of the cause is the reference register's arrival, which sign-off
+derates (late when the data launches, early when it is held) and which the
+reading adds as one mean without derate. At SS 5% of the 250.3 ps mean arrival is
+12.5 ps. This was not traced path by path, and the credit inputs' larger gap
+is not explained.
+
+The clock-tree-path arcs at a transition of 0 ps are 231.3 and 290.2 ps at SS,
+171.6 and 220.4 ps at TT and 137.8 and 183.2 ps at FF. Behind the driver the
+reading gives 243.5 and 304.8 ps at SS and 143.3 and 189.8 ps at FF, against
+the clock check's 256.7 and 304.0 ps and 149.4 and 189.3 ps.
+
 Open points
 -----------
 
-- The models' input checks read 20 to 60 ps more slack than sign-off at SS
-  and up to 27 ps more on hold at FF, because no derate reaches them. A chip
-  that relies on its own derates does not see the block's margin on these
-  paths.
+- With the block's derates in the models, the inputs of the ``core_clk``
+  domain still read 12 to 43 ps more slack than sign-off (release layout).
+  The chip must keep that difference as margin there.
 - The scan ports in functional mode were compared too: inputs +49.0 ps setup
   at SS, outputs -28.0 ps setup at SS and -14.4 ps at FF. Without derates the
   scan outputs agree within 8 ps. The top derates a model's clock-to-output
@@ -241,9 +346,10 @@ Open points
   which most likely accounts for this gap and for the descriptors' outputs.
   It was not traced path by path. There is no model of scan shift, so shift
   timing at the chip needs the netlist.
-- The reading compares against whatever sign-off run it is given
-  (``HANDOFF_SIGNOFF``, by default the run of this build, else
-  ``build/signoff-ref``) and does not check that it timed the same layout.
+- The reading compares against the whole sign-off run of the build
+  (``HANDOFF_SIGNOFF``, by default ``SIGNOFF_OUT``), and fails unless that
+  run's inputs hold the final DEF. It was seen to fail with the drc run of an
+  older layout.
 - The ``core_rst_n`` gap above is open.
 - The pin sides come from the side columns of the documents' tables, and the
   scan ports from the words "on the south edge" in one cell. A port that the
