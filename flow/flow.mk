@@ -213,9 +213,9 @@ $(HANDOFF_DIR)/imola_cqs.lef: $(flow_results)/6_final.odb flow/handoff.tcl
 # count into every arc. They keep the block's 5% OCV derates, because the
 # chip's derates never reach a model's setup and hold checks, and the chip
 # sets no derate of its own on the block's instances.
-$(HANDOFF_WORK)/model.sdc: $(handoff_sdc_func)
+$(HANDOFF_WORK)/model.sdc: $(handoff_sdc_func) flow/flow.mk
 	@mkdir -p $(@D)
-	cat $^ | grep -v -E -e '^set_driving_cell' > $@
+	cat $(handoff_sdc_func) | grep -v -E -e '^set_driving_cell' > $@
 
 # each model session also measures the mean clock arrival of its corner
 $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
