@@ -4,8 +4,7 @@ DRC window coverage
 Sign-off's DRC check clips the GDS into windows of about 10 um, 352 over the
 die, and runs the kit's deck on a draw of 71 of them. ``--seed`` draws others.
 Ten draws of the drc check alone were run on the layout of commit 5e021c4 (the
-grid with the moved straps, the layout that the later runs rebuild), each with
-its own output folder, by the same commands as ``make drc-draws``. The count of
+grid with the moved straps), each with its own output folder, by the same commands as ``make drc-draws``. The count of
 distinct windows is made by ``scripts/drc_windows.py``, which knows a window by
 the extent and the shape count of its file on every layer.
 
@@ -62,6 +61,10 @@ the extent and the shape count of its file on every layer.
     FIGURE windows_checked 207 of 352
     FIGURE judged_markers 0
     drc_windows: PASS
+
+The release-bar run of d6ba17b rebuilt the same layout from a fresh clone. Its
+final DEF is the same file as that of the draws (sha256 1b9871f3...), and its
+GDS differs only in the dates of its records.
 
 The ten draws checked 207 of the 352 windows and found no marker in a rule that
 stock blocks keep. Each draw also reported about 120,000 markers in 14 rules

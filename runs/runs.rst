@@ -71,6 +71,36 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,156, then 6,150 (sign-off cell area)
      - signoff_run2.rst
+   * - M7 straps moved onto the status macros
+     - 5e021c4
+     - GDS, IR
+     - +37.0
+     - 0
+     - +8.65
+     - 0
+     - 0 (router); 0 in 207 windows (deck, ten draws)
+     - 17,686
+     - grid.rst, drc_windows.rst
+   * - whole sign-off with --record
+     - 1e6ccb0
+     - sign-off, PASS
+     - +45.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 6,116 (sign-off cell area)
+     - release.rst
+   * - release bars, fresh clone, empty HOME
+     - d6ba17b
+     - sign-off --release, PASS
+     - +45.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 6,116 (sign-off cell area)
+     - release.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and

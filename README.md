@@ -16,67 +16,83 @@ The specification, interface, verification plan and integration notes are in
 `doc/` (reStructuredText, start at `doc/index.rst`). Run records are in `runs/`,
 with one table of all runs in `runs/runs.rst`.
 
-## Status
+## Release 1.0
 
-Sign-off passes. The whole sign-off run of commit d2cb1de
-(`make signoff SIGNOFF_ARGS=--record`, runs/signoff_run2.rst) gave
-SIGNOFF PASS in both modes at SS, TT and FF, and every project check passed on
-the same layout. Nothing is listed as open in `signoff/`. `make signoff` on a
-clean clone of commit 15f7c37 rebuilt the same layout and passed again, with
-the recorded figures compared, in 21 min 38 s. A run with the release bars
-(`--release`) has not been made.
+Release 1.0 is commit d6ba17b. `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone of that commit, with an empty `HOME` and an empty build folder,
+rebuilt the block from synthesis to GDS and gave **SIGNOFF PASS** with the
+release bars: 28 checks passed, the recorded figures compared (19 of 19), both
+modes at SS, TT and FF, and every project check passed on the same layout
+(runs/release.rst). `make handoff` in the same clone wrote the views and read
+them back. Nothing is listed as open in `signoff/`. The commits after d6ba17b
+change documents, run records and the hand-off scripts only (the timing models
+now keep the block's derates), and `make handoff` of the final commit in the
+same clone gave the same checks and figures as runs/handoff.rst.
 
-Still open, outside what sign-off judges:
+What was run and what was not:
 
-- The design places at 41,528 cells against the plan's about 50,000.
+- Not applicable in that run: the lock (the clone stands outside the project's
+  folder, so no locked copy is found; it was compared in the record runs of
+  1e6ccb0 and of a second fresh clone), faults, frozen database, rebuilt
+  views, antenna rules (none in the kit) and hierarchy levels (the block is
+  flat).
+- LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
+- The DRC deck runs on a draw of 71 of the die's 352 windows. Ten draws on the
+  release layout checked 207 windows with no judged marker
+  (runs/drc_windows.rst). The other 145 windows are not checked.
+- Setup at the SRAM pins, power and static IR drop rest on the SRAMs'
+  typical-only views and the macro power of the Specification, so they are
+  estimates.
+- The static drop is judged with the bump plan of the Integration notes,
+  section Power and bumps, and holds for that plan only.
+- No chip-level layout has used the hand-off views. Read back as the chip reads
+  them, the timing models show up to 43 ps more slack than sign-off at the
+  inputs of the `core_clk` domain (runs/handoff.rst), and the chip must keep
+  that margin there.
+
+Still open:
+
+- Setup margin is +45.4 ps at SS, on a clock-gate enable in bank 7 whose gate
+  is clocked 127 ps before its launching register (runs/release.rst).
+- The design places at 40,849 cells against the plan's about 50,000.
   `CTX_BANKS` is at its largest setting (8), and no logic is added to reach the
   size (runs/sizing.rst).
-- The static drop on VDD keeps 1.0 mV of margin to 3%, at a status macro
-  (runs/grid.rst). It assumes the bump plan in the Integration notes.
-- The hand-off views (`make handoff`: GDS, LEF abstract, timing models at SS,
-  TT and FF, netlist, SPEF and a standalone SDC for each mode) are built from
-  the final layout and read back once by a top netlist of two copies, which
-  checks pin sides, layers and size and times the ports at SS and FF against
-  sign-off's figures (runs/handoff.rst). No chip-level layout has used them.
-  The models' input checks read up to 63 ps more slack than sign-off, because
-  no derate reaches them.
-- The DRC deck runs on 71 of the die's 352 windows, as sign-off draws them.
-  A second draw (`--seed 2`) of 71 windows was clean too; the rest are not
-  checked.
 - Eight mutants survive, five of them argued to change nothing at the ports and
   three timing only (doc/verification.rst, section Mutants). Control logic
   stands at 75%, one mutant above its 70% bar.
 
 ## Targets and results
 
-Figures from the whole run of commit d2cb1de (runs/signoff_run2.rst) unless
-another run is named. "Sign-off" is the `signoff` command; "own" is a project
-script run by `make signoff` after it.
+Figures from the release-bar run of commit d6ba17b (runs/release.rst) unless
+another run is named. "Sign-off" is the `signoff` command, "own" is a project
+script run by `make signoff` after it, and "estimate" marks a figure that
+rests on the SRAMs' typical-only views.
 
 | target | limit | measured | by |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +103.9 ps (func, SS) | sign-off |
-| hold, both modes, 8 ps uncertainty | 0 | +8.7 ps (FF) | sign-off |
-| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated | met, port skew 19.2 ps | sign-off |
-| core insertion delay | 350 ps | 309.0 ps (SS) | own |
-| core skew over registers and macro clock pins | 80 ps | 49.7 ps (SS), 46.4 (TT), 45.8 (FF) | own |
-| bank macros to scheduler flops (plan) | 30 ps | 23.4 ps (SS) | own |
-| SLVT share | 35% of cells | 6.89% | own |
-| static IR drop per rail, SS | 3% | VDD 2.84%, VSS 2.57% | sign-off |
-| grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | own |
+| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +45.4 ps (func, SS); paths at SRAM pins are estimates | sign-off |
+| hold, both modes, 8 ps uncertainty | 0 | +8.1 ps (FF) | sign-off |
+| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated | met, port skew 17.1 ps | sign-off |
+| core insertion delay | 350 ps | 304.0 ps (SS) | own |
+| core skew over registers and macro clock pins | 80 ps | 47.3 ps (SS), 41.1 (TT), 39.9 (FF) | own |
+| bank macros to scheduler flops (plan) | 30 ps | 19.5 ps (SS) | own |
+| SLVT share | 35% of cells | 4.03% | own |
+| static IR drop per rail, SS | 3% | VDD 2.45%, VSS 2.57% (estimate, with the bump plan of the Integration notes) | sign-off |
+| grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.11% trunk), 24.58% | own |
 | shapes above M7 | none | none | sign-off |
-| DRC (stock classes aside), LVS | clean | 0 markers; LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (207 of 352 over ten draws); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | held by a bench assertion in every run | bench |
-| the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`, commit 9cfa8b0) | bench |
-| die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.2% final | own |
-| placed instances | about 50,000 | 41,528 cells (no fill, decap or tap) | sign-off |
+| the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`) | bench |
+| die area (outline goal) | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | sign-off |
+| die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.1% final | own |
+| placed instances | about 50,000 | 40,849 cells (no fill, decap or tap) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off |
-| mutants caught | 85%, 70% in control logic | 90%, 75% (mutants group alone, commit 9cfa8b0) | sign-off |
+| mutants caught | 85%, 70% in control logic | 90%, 75% | sign-off |
 | scan shift through every chain | no mismatch | 0 over 16 chains | own |
 | control outputs after reset, four-state | none unknown | 0 of 2,012 samples | own |
 | equivalence, RTL to final netlist | proved | proved | sign-off |
-| power, workload at SS | reported | 122.9 mW (111.8 mW macros) | sign-off |
+| power, workload at SS | reported | 122.7 mW, 111.8 mW of it macros (estimate) | sign-off |
 
 ## Building and checking
 
@@ -86,6 +102,7 @@ script run by `make signoff` after it.
 | `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make final` | synthesis to GDS only (`build/flow/results/asap7/imola_cqs/base/6_final.gds`) |
 | `make handoff` | the views for the chip in `build/handoff` (see the Integration notes), then their reading by two copies in a top netlist, which needs the sign-off timing of the same layout |
+| `make drc-draws` | sign-off's DRC check alone over ten draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked (needs the klayout Python module, `PYTHON_EXE`) |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
 | `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
@@ -114,6 +131,6 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | figure | value | run |
 |---|---|---|
 | synthesized cells and cell area | 32,590 cells of 4,783 um2 with 7,445 registers, and 18 macros of 11,180 um2 | `make synth`, `build/synth/counts.rpt` |
-| core at 52% utilization | 214.81 x 152.28 um (32,712 um2) | sign-off, commit d2cb1de |
-| die | 219.13 x 156.60 um (34,316 um2) | sign-off, commit d2cb1de |
-| placed cells, without fill, decap and tap | 41,528 | sign-off, commit d2cb1de |
+| core at 52% utilization | 214.81 x 152.28 um (32,712 um2) | sign-off, commit d6ba17b |
+| die | 219.13 x 156.60 um (34,316 um2) | sign-off, commit d6ba17b |
+| placed cells, without fill, decap and tap | 40,849 | sign-off, commit d6ba17b |
