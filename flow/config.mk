@@ -73,7 +73,10 @@ export CTS_MACRO_CLOCK_PIN = clk
 export CTS_MACRO_CELL = BUFx4_ASAP7_75t_L
 export CTS_TAP_DELAY_CELL = BUFx4_ASAP7_75t_L
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export SETUP_SLACK_MARGIN = 0
+# Repair works to 50 ps of setup slack on the flow's own estimate. At 0 the
+# sign-off margin was left to the placement (+104 ps, then +45 ps after a grid
+# change moved it).
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 10
 
 # route
