@@ -106,11 +106,13 @@ model's check of its descriptors covers the finding.
      - With one VDD bump per 50 x 50 um over the north bank row, a bump carries
        about 17 mA and the drop is about 3.3% of 0.63 V before via stacks.
      - serious
-     - Bumps on a 40 um pitch as an integration requirement, bump rows lined up
-       with the macro rows, the M7 share spent on wide straps, each bump modelled
-       as its pad footprint, and the drop checked from the floorplan on.
+     - A bump plan of six columns 35.8 um apart and four rows 36.6 um apart,
+       lined up with the macro rows, stated exactly as the integration
+       requirement, the M7 share spent on wide straps, two straps of each net
+       over every status macro, each bump modelled as its pad footprint, and
+       the drop checked from the floorplan on.
      - Static IR drop at SS by sign-off with the bump sources (runs/grid.rst,
-       runs/signoff_run2.rst)
+       runs/release.rst)
    * - 10
      - The plan had no clock structure. The farthest macro clock pins are about
        260 um from the mid-south root. A stock tree in this kit has reached
