@@ -3,16 +3,16 @@ imola_cqs,bench_cycles_per_capsule,1.741
 imola_cqs,bench_mixed_quanta_cycles_per_capsule,1.731
 imola_cqs,bench_single_bank_cycles_per_capsule,5.609
 imola_cqs,bench_single_queue_cycles_per_capsule,4.016
-imola_cqs,cell_area_um2,6116.11
+imola_cqs,cell_area_um2,6156.1
 imola_cqs,core_area_um2,32711.6
 imola_cqs,die_area_um2,34316.1
 imola_cqs,excepted_endpoints,164
 imola_cqs,exceptions,11
-imola_cqs,hold_slack_ns,0.008063
+imola_cqs,hold_slack_ns,0.008645
 imola_cqs,max_delays_ns,1.176
 imola_cqs,period_ns,1.176
-imola_cqs,power_mw,122.7
-imola_cqs,setup_slack_ns,0.045445
+imola_cqs,power_mw,122.776
+imola_cqs,setup_slack_ns,0.079866
 imola_cqs,synth_cells,32590
 imola_cqs,timed_endpoints,32786
-imola_cqs,wire_length_um,470055
+imola_cqs,wire_length_um,468285
