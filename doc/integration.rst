@@ -39,7 +39,7 @@ measured insertion delay comes with the timing model.
 
 The table gives the insertion delay of ``core_clk`` as the block's clock check
 (``make check-clock``) measured it on the layout of the release-bar sign-off run
-(commit d6ba17b). Insertion counts from the input of the ``BUFx4_ASAP7_75t_R``
+(commit 79a4dce). Insertion counts from the input of the ``BUFx4_ASAP7_75t_R``
 that drives the clock port to each register and SRAM clock pin, without OCV
 derates, and skew is the spread between the earliest and the latest of these
 pins. The mean arrival is the mean over the registers, counted from the block's
@@ -54,28 +54,28 @@ clock pin with no driver, and is the figure that the port budgets count from.
      - skew (ps)
      - mean arrival from the pin (ps)
    * - SS
-     - 256.7
-     - 304.0
-     - 47.3
-     - 250.3
+     - 257.9
+     - 309.8
+     - 51.9
+     - 255.1
    * - TT
-     - 187.9
-     - 228.9
-     - 41.1
-     - 188.2
+     - 191.3
+     - 234.6
+     - 43.3
+     - 192.9
    * - FF
-     - 149.4
-     - 189.3
-     - 39.9
-     - 154.1
+     - 153.1
+     - 194.3
+     - 41.2
+     - 158.7
 
 Each timing model gives the insertion delay as its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``core_clk`` and ``ahb_hclk``, tabulated by the
-transition at the clock pin. At a transition of 0 ps they are 231.3 and
-290.2 ps at SS, 171.6 and 220.4 ps at TT, and 137.8 and 183.2 ps at FF. Behind
-the same driver the models give 243.5 and 304.8 ps at SS and 143.3 and 189.8 ps
+transition at the clock pin. At a transition of 0 ps they are 234.4 and
+298.7 ps at SS, 176.5 and 227.4 ps at TT, and 142.5 and 189.1 ps at FF. Behind
+the same driver the models give 243.9 and 310.5 ps at SS and 146.9 and 194.6 ps
 at FF, so the maximum agrees with the check within 1 ps. The model's minimum is
-6 to 13 ps lower because it takes each pin's early arrival, where the check
+6 to 14 ps lower because it takes each pin's early arrival, where the check
 takes the late one.
 
 Both resets are asserted and released on an edge of their own clock and are used
@@ -193,8 +193,8 @@ For a mirrored copy the plan is mirrored with the block.
    * - pad
      - 16 x 16 um on M7
 
-With this plan the static drop at SS is VDD 2.45% and VSS 2.57% (sign-off
-power and IR checks on commit 5e021c4, with the macro power of the
+With this plan the static drop at SS is VDD 2.45% and VSS 2.57% (release-bar
+sign-off run of commit 79a4dce, with the macro power of the
 Specification, section Memories). The figures are estimates, because the SRAMs
 have typical views only.
 
@@ -256,10 +256,10 @@ into a model for its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs to
 count.
 
 Read as the chip reads them (``make handoff``, runs/handoff.rst), the models
-agree with the block's sign-off within 13 ps at the stream and AHB outputs and
+agree with the block's sign-off within 17 ps at the stream and AHB outputs and
 within 2 ps at the AHB inputs. At the inputs of the ``core_clk`` domain they
-read up to 43 ps more setup slack and up to 21 ps more hold slack than sign-off
-at SS, and up to 30 and 17 ps more at FF. The block's own sign-off figures are
+read up to 32 ps more setup slack and up to 24 ps more hold slack than sign-off
+at SS, and up to 29 and 18 ps more at FF. The block's own sign-off figures are
 the ones that hold, and the chip must keep that difference as margin at those
 inputs.
 

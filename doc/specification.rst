@@ -825,7 +825,7 @@ Targets
 Measured performance
 --------------------
 
-The figures are those of the release-bar sign-off run of commit d6ba17b, whose
+The figures are those of the release-bar sign-off run of commit 79a4dce, whose
 bench runs print them. The mixed-quanta workload ran at 1.731 cycles per
 capsule. The latency is the worst that the assertion saw over all runs
 (``latency_idle_queue`` line of each run's log).

@@ -230,13 +230,16 @@ Release layout, models with the block's derates
 -----------------------------------------------
 
 The figures above are those of the layout of d2cb1de, with models written
-without the block's derates. On the release layout (commit d6ba17b, the
-release-bar run of a fresh clone, where ``make handoff`` passed in 22 s) the
-models were then written with the block's 5% OCV derates kept, because the
-chip's derates cannot reach a model's setup and hold arcs. The delay arcs of a
-model came out unchanged, and the top still derates them as cells. The
-reading was made on the same layout in the project's checkout, with sign-off's
-figures of the whole run of 1e6ccb0, whose DEF is the same file.
+without the block's derates. The models are now written with the block's 5%
+OCV derates kept, because the chip's derates cannot reach a model's setup and
+hold arcs. The delay arcs of a model come out unchanged, and the top still
+derates them as cells. On the layout of d6ba17b this took the largest input gap
+from +80.8 to +42.6 ps (credits at SS), and the AHB inputs came within 2 ps.
+
+The table gives the reading of the release layout (commit 79a4dce, repair to
+50 ps of setup margin), made in the project's checkout against the whole
+sign-off run of ac4a7de, whose final DEF is the same file. ``make handoff``
+passed there in 33 s at 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -247,96 +250,94 @@ figures of the whole run of 1e6ccb0, whose DEF is the same file.
      - FF setup
      - FF hold
    * - completions in
-     - 137.4 / 113.1 / +24.3
-     - 110.6 / 94.4 / +16.2
-     - 307.7 / 292.8 / +15.0
-     - 48.3 / 35.3 / +13.1
+     - 111.7 / 79.9 / +31.9
+     - 111.1 / 92.6 / +18.5
+     - 306.4 / 286.6 / +19.8
+     - 45.8 / 33.3 / +12.6
    * - completions out
-     - 132.6 / 127.8 / +4.7
-     - 153.3 / 157.3 / -4.0
-     - 218.9 / 216.5 / +2.3
-     - 80.6 / 82.9 / -2.3
+     - 152.8 / 149.5 / +3.3
+     - 135.5 / 138.8 / -3.2
+     - 228.1 / 225.9 / +2.2
+     - 72.1 / 74.2 / -2.1
    * - SQ-head in
-     - 83.5 / 60.4 / +23.1
-     - 75.3 / 58.5 / +16.8
-     - 350.1 / 334.7 / +15.5
-     - 34.8 / 21.4 / +13.4
+     - 122.2 / 93.5 / +28.7
+     - 75.2 / 57.1 / +18.1
+     - 364.5 / 346.5 / +18.0
+     - 35.6 / 21.5 / +14.1
    * - SQ-head out
-     - 214.9 / 215.0 / -0.1
-     - 161.7 / 162.1 / -0.4
-     - 303.3 / 303.0 / +0.3
-     - 84.0 / 84.2 / -0.2
+     - 218.5 / 219.1 / -0.6
+     - 159.3 / 159.2 / +0.1
+     - 308.9 / 309.3 / -0.3
+     - 79.6 / 79.5 / +0.1
    * - credits in
-     - 116.0 / 73.4 / +42.6
-     - 106.6 / 87.9 / +18.7
-     - 384.2 / 353.8 / +30.4
-     - 45.7 / 30.1 / +15.6
+     - 158.9 / 126.7 / +32.2
+     - 120.5 / 103.6 / +16.8
+     - 412.0 / 383.4 / +28.6
+     - 50.2 / 37.3 / +13.0
    * - credits out
-     - 124.4 / 127.7 / -3.3
-     - 285.0 / 282.5 / +2.5
-     - 285.5 / 286.9 / -1.3
-     - 153.3 / 156.3 / -3.0
+     - 214.3 / 215.2 / -0.9
+     - 227.3 / 227.0 / +0.3
+     - 332.5 / 332.7 / -0.2
+     - 118.1 / 123.3 / -5.2
    * - descriptors in
-     - 346.6 / 329.1 / +17.5
-     - 126.2 / 105.4 / +20.8
-     - 536.5 / 524.7 / +11.8
-     - 52.6 / 35.9 / +16.7
+     - 347.5 / 327.8 / +19.7
+     - 122.1 / 98.2 / +23.9
+     - 536.1 / 523.2 / +12.9
+     - 51.3 / 33.4 / +17.9
    * - descriptors out
-     - 138.0 / 137.9 / 0.0
-     - 125.3 / 138.0 / -12.7
-     - 321.4 / 321.0 / +0.5
-     - 57.0 / 67.4 / -10.4
+     - 211.0 / 211.3 / -0.4
+     - 122.5 / 138.7 / -16.2
+     - 351.3 / 351.0 / +0.3
+     - 55.1 / 66.4 / -11.3
    * - AHB in
-     - 772.1 / 771.8 / +0.3
-     - 33.6 / 35.2 / -1.6
-     - 1085.7 / 1085.6 / +0.1
-     - 9.9 / 9.9 / 0.0
+     - 772.9 / 771.5 / +1.5
+     - 33.3 / 34.8 / -1.6
+     - 1086.0 / 1085.2 / +0.7
+     - 9.5 / 9.6 / -0.1
    * - AHB out
-     - 181.9 / 182.3 / -0.5
-     - 53.2 / 52.9 / +0.2
-     - 217.6 / 217.8 / -0.3
-     - 26.7 / 26.5 / +0.1
+     - 191.1 / 191.5 / -0.4
+     - 47.2 / 47.0 / +0.2
+     - 222.1 / 222.4 / -0.2
+     - 24.0 / 23.8 / +0.1
    * - tick in
-     - 365.4 / 343.9 / +21.5
-     - 79.3 / 61.1 / +18.2
-     - 455.5 / 441.8 / +13.7
-     - 36.8 / 21.8 / +15.0
+     - 350.5 / 326.8 / +23.7
+     - 92.0 / 70.6 / +21.4
+     - 447.4 / 433.1 / +14.3
+     - 44.1 / 27.7 / +16.4
    * - core reset in
-     - 143.4 / 124.5 / +18.9
-     - 68.0 / 55.7 / +12.3
-     - 535.2 / 545.6 / -10.4
-     - 30.0 / 19.4 / +10.5
+     - 237.2 / 217.1 / +20.1
+     - 103.4 / 87.2 / +16.2
+     - 562.0 / 552.6 / +9.4
+     - 48.5 / 36.1 / +12.4
    * - scan in
-     - 306.4 / 276.8 / +29.6
-     - 72.4 / 54.7 / +17.7
-     - 432.6 / 412.3 / +20.2
-     - 33.1 / 19.4 / +13.7
+     - 289.4 / 263.3 / +26.0
+     - 77.3 / 62.6 / +14.7
+     - 431.4 / 415.0 / +16.4
+     - 30.5 / 16.6 / +13.9
    * - scan out
-     - 218.3 / 252.5 / -34.2
-     - 151.1 / 165.2 / -14.1
-     - 402.9 / 421.6 / -18.7
-     - 66.6 / 75.4 / -8.8
+     - 236.2 / 270.5 / -34.3
+     - 143.0 / 161.1 / -18.0
+     - 407.3 / 425.7 / -18.4
+     - 65.4 / 74.7 / -9.3
 
-Keeping the derates took the largest input gap from +80.8 to +42.6 ps (credits
-at SS, models without and with derates on the release layout), and the AHB
-inputs now agree within 2 ps. The outputs are as before. The inputs of the
-``core_clk`` domain still read 12 to 43 ps more slack than sign-off. The
-likely rest of the cause is the reference register's arrival, which sign-off
-derates (late when the data launches, early when it is held) and which the
-reading adds as one mean without derate. At SS 5% of the 250.3 ps mean arrival is
-12.5 ps. This was not traced path by path, and the credit inputs' larger gap
-is not explained.
+The stream and AHB outputs agree within 3.3 ps, except the descriptors' hold
+(16.2 ps less at SS, 11.3 ps less at FF), and the AHB inputs within 1.6 ps. The
+inputs of the ``core_clk`` domain still read 9 to 32 ps more slack than
+sign-off. The likely rest of the cause is the reference register's arrival,
+which sign-off derates (late when the data launches, early when it is held)
+and which the reading adds as one mean without derate. At SS 5% of the
+255.1 ps mean arrival is 12.8 ps. This was not traced path by path.
 
-The clock-tree-path arcs at a transition of 0 ps are 231.3 and 290.2 ps at SS,
-171.6 and 220.4 ps at TT and 137.8 and 183.2 ps at FF. Behind the driver the
-reading gives 243.5 and 304.8 ps at SS and 143.3 and 189.8 ps at FF, against
-the clock check's 256.7 and 304.0 ps and 149.4 and 189.3 ps.
+The clock-tree-path arcs at a transition of 0 ps are 234.4 and 298.7 ps at SS,
+176.5 and 227.4 ps at TT and 142.5 and 189.1 ps at FF. Behind the driver the
+reading gives 243.9 and 310.5 ps at SS and 146.9 and 194.6 ps at FF, against
+the clock check's 257.9 and 309.8 ps and 153.1 and 194.3 ps.
 
 Open points
 -----------
 
 - With the block's derates in the models, the inputs of the ``core_clk``
-  domain still read 12 to 43 ps more slack than sign-off (release layout).
+  domain still read 9 to 32 ps more slack than sign-off (release layout).
   The chip must keep that difference as margin there.
 - The scan ports in functional mode were compared too: inputs +49.0 ps setup
   at SS, outputs -28.0 ps setup at SS and -14.4 ps at FF. Without derates the

@@ -91,7 +91,7 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,116 (sign-off cell area)
      - release.rst
-   * - release bars, fresh clone, empty HOME
+   * - first release bars, fresh clone, empty HOME
      - d6ba17b
      - sign-off --release, PASS
      - +45.4 (sign-off)
@@ -100,6 +100,26 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0
      - 0 (deck and router)
      - 6,116 (sign-off cell area)
+     - release.rst
+   * - repair to 50 ps of setup margin, whole sign-off with --record
+     - ac4a7de
+     - sign-off, PASS
+     - +79.9 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (deck and router); 0 in 209 windows (deck, ten draws)
+     - 6,156 (sign-off cell area)
+     - release.rst, drc_windows.rst
+   * - release bars, fresh clone, empty HOME (release 1.0)
+     - 79a4dce
+     - sign-off --release, PASS
+     - +79.9 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 6,156 (sign-off cell area)
      - release.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the

@@ -18,43 +18,37 @@ with one table of all runs in `runs/runs.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit d6ba17b. `make signoff SIGNOFF_ARGS=--release` on a
+Release 1.0 is commit 79a4dce. `make signoff SIGNOFF_ARGS=--release` on a
 fresh clone of that commit, with an empty `HOME` and an empty build folder,
 rebuilt the block from synthesis to GDS and gave **SIGNOFF PASS** with the
 release bars: 28 checks passed, the recorded figures compared (19 of 19), both
 modes at SS, TT and FF, and every project check passed on the same layout
 (runs/release.rst). `make handoff` in the same clone wrote the views and read
-them back. Nothing is listed as open in `signoff/`. The commits after d6ba17b
-change documents, run records and the hand-off scripts only (the timing models
-now keep the block's derates), and `make handoff` of the final commit in the
-same clone gave the same checks and figures as runs/handoff.rst.
+them back (runs/handoff.rst). Nothing is listed as open in `signoff/`.
 
 What was run and what was not:
 
 - Not applicable in that run: the lock (the clone stands outside the project's
-  folder, so no locked copy is found; it was compared in the record runs of
-  1e6ccb0 and of a second fresh clone), faults, frozen database, rebuilt
-  views, antenna rules (none in the kit) and hierarchy levels (the block is
-  flat).
+  folder, so no locked copy is found; it was compared in the whole runs of the
+  project's checkout), faults, frozen database, rebuilt views, antenna rules
+  (none in the kit) and hierarchy levels (the block is flat).
 - LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
 - The DRC deck runs on a draw of 71 of the die's 352 windows. Ten draws on the
-  release layout checked 207 windows with no judged marker
-  (runs/drc_windows.rst). The other 145 windows are not checked.
+  release layout checked 209 windows with no judged marker
+  (runs/drc_windows.rst). The other 143 windows are not checked.
 - Setup at the SRAM pins, power and static IR drop rest on the SRAMs'
   typical-only views and the macro power of the Specification, so they are
   estimates.
 - The static drop is judged with the bump plan of the Integration notes,
   section Power and bumps, and holds for that plan only.
 - No chip-level layout has used the hand-off views. Read back as the chip reads
-  them, the timing models show up to 43 ps more slack than sign-off at the
+  them, the timing models show up to 32 ps more slack than sign-off at the
   inputs of the `core_clk` domain (runs/handoff.rst), and the chip must keep
   that margin there.
 
 Still open:
 
-- Setup margin is +45.4 ps at SS, on a clock-gate enable in bank 7 whose gate
-  is clocked 127 ps before its launching register (runs/release.rst).
-- The design places at 40,849 cells against the plan's about 50,000.
+- The design places at 40,923 cells against the plan's about 50,000.
   `CTX_BANKS` is at its largest setting (8), and no logic is added to reach the
   size (runs/sizing.rst).
 - Eight mutants survive, five of them argued to change nothing at the ports and
@@ -63,36 +57,36 @@ Still open:
 
 ## Targets and results
 
-Figures from the release-bar run of commit d6ba17b (runs/release.rst) unless
+Figures from the release-bar run of commit 79a4dce (runs/release.rst) unless
 another run is named. "Sign-off" is the `signoff` command, "own" is a project
 script run by `make signoff` after it, and "estimate" marks a figure that
 rests on the SRAMs' typical-only views.
 
 | target | limit | measured | by |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +45.4 ps (func, SS); paths at SRAM pins are estimates | sign-off |
-| hold, both modes, 8 ps uncertainty | 0 | +8.1 ps (FF) | sign-off |
-| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated | met, port skew 17.1 ps | sign-off |
-| core insertion delay | 350 ps | 304.0 ps (SS) | own |
-| core skew over registers and macro clock pins | 80 ps | 47.3 ps (SS), 41.1 (TT), 39.9 (FF) | own |
-| bank macros to scheduler flops (plan) | 30 ps | 19.5 ps (SS) | own |
-| SLVT share | 35% of cells | 4.03% | own |
+| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +79.9 ps (func, SS); paths at SRAM pins are estimates | sign-off |
+| hold, both modes, 8 ps uncertainty | 0 | +8.6 ps (FF) | sign-off |
+| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated | met, port skew 13.9 ps | sign-off |
+| core insertion delay | 350 ps | 309.8 ps (SS) | own |
+| core skew over registers and macro clock pins | 80 ps | 51.9 ps (SS), 43.3 (TT), 41.2 (FF) | own |
+| bank macros to scheduler flops (plan) | 30 ps | 19.8 ps (SS) | own |
+| SLVT share | 35% of cells | 4.61% | own |
 | static IR drop per rail, SS | 3% | VDD 2.45%, VSS 2.57% (estimate, with the bump plan of the Integration notes) | sign-off |
-| grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.11% trunk), 24.58% | own |
+| grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | own |
 | shapes above M7 | none | none | sign-off |
-| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (207 of 352 over ten draws); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (209 of 352 over ten draws); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
-| idle completion to descriptor | 14 cycles | held by a bench assertion in every run | bench |
+| idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | bench |
 | the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`) | bench |
 | die area (outline goal) | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | sign-off |
-| die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.1% final | own |
-| placed instances | about 50,000 | 40,849 cells (no fill, decap or tap) | sign-off |
+| die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.2% final | own |
+| placed instances | about 50,000 | 40,923 cells (no fill, decap or tap) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off |
 | mutants caught | 85%, 70% in control logic | 90%, 75% | sign-off |
 | scan shift through every chain | no mismatch | 0 over 16 chains | own |
 | control outputs after reset, four-state | none unknown | 0 of 2,012 samples | own |
 | equivalence, RTL to final netlist | proved | proved | sign-off |
-| power, workload at SS | reported | 122.7 mW, 111.8 mW of it macros (estimate) | sign-off |
+| power, workload at SS | reported | 122.8 mW, 111.8 mW of it macros (estimate) | sign-off |
 
 ## Building and checking
 
@@ -131,6 +125,6 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | figure | value | run |
 |---|---|---|
 | synthesized cells and cell area | 32,590 cells of 4,783 um2 with 7,445 registers, and 18 macros of 11,180 um2 | `make synth`, `build/synth/counts.rpt` |
-| core at 52% utilization | 214.81 x 152.28 um (32,712 um2) | sign-off, commit d6ba17b |
-| die | 219.13 x 156.60 um (34,316 um2) | sign-off, commit d6ba17b |
-| placed cells, without fill, decap and tap | 40,849 | sign-off, commit d6ba17b |
+| core at 52% utilization | 214.81 x 152.28 um (32,712 um2) | sign-off, commit 79a4dce |
+| die | 219.13 x 156.60 um (34,316 um2) | sign-off, commit 79a4dce |
+| placed cells, without fill, decap and tap | 40,923 | sign-off, commit 79a4dce |
