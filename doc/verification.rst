@@ -57,6 +57,11 @@ Every descriptor taken at the port is checked field by field. Where the
 Interface document leaves a choice, the model accepts every outcome it allows
 and then follows the outcome that the block took.
 
+The model does not count cycles, so the bounds in cycles are checked beside it
+by the testbench monitor. That includes the rule that capsules and SQ-head
+updates of one bank are served in turn, which the latency assertion's 17-cycle
+bound and the descriptor gap of ``sq_head_stream`` check (Runs and cases).
+
 .. list-table::
    :header-rows: 1
 
