@@ -63,6 +63,19 @@ $(PLATFORM_OK): $(BUILD)/platform/inputs.sha256
 
 platform: $(PLATFORM_OK)
 
+# the platform check must fail on a cut that lost the Pad layer and on one
+# whose RC set-up keeps a via above M7
+.PHONY: check-platform-case
+check-platform-case: $(PLATFORM_OK)
+	@for fault in no_pad via_rc; do \
+	  case_dir=$(BUILD)/platform/case_$$fault; \
+	  tclsh tests/cases/bad_platform.tcl $(PLATFORM_DIR) $$case_dir $$fault || exit 1; \
+	  if tclsh scripts/check_platform.tcl $(KIT_DIR) $$case_dir > $$case_dir.log 2>&1; then \
+	    echo "not caught: check_platform passed on $$fault"; exit 1; \
+	  fi; \
+	  echo "caught: $$fault: $$(tail -1 $$case_dir.log)"; \
+	done
+
 # synthesis, the rule itself in tools/tools.mk
 SYNTH_INPUTS = design.json $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(MACRO_LIBS) \
     $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl $(SYNTH_TOOL_FILES)

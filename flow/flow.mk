@@ -24,7 +24,7 @@ cts: $(flow_results)/4_cts.odb $(flow_results)/4_cts.def
 route: $(flow_results)/5_route.odb
 final: $(flow_results)/6_final.def $(flow_results)/6_final.v $(flow_results)/6_final.gds
 
-CI_FLOW_TARGETS = place check-floorplan check-floorplan-case check-place check-place-case
+CI_FLOW_TARGETS = place check-floorplan check-floorplan-case check-place check-place-case check-platform-case
 EARLY_LAYOUT = $(flow_results)/3_place.def
 
 # settings by stage
