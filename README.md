@@ -92,7 +92,7 @@ rests on the SRAMs' typical-only views.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement with its checks, equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
+| `make ci` | the test command: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
 | `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make final` | synthesis to GDS only (`build/flow/results/asap7/imola_cqs/base/6_final.gds`) |
 | `make handoff` | the views for the chip in `build/handoff` (see the Integration notes), then their reading by two copies in a top netlist, which needs the sign-off timing of the same layout |
