@@ -110,9 +110,13 @@ Record
 ``runs/signoff.csv`` was written by the whole run of ac4a7de in the project's
 checkout (``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS, lock compared),
 whose layout the release run rebuilt, and the release run compared its figures
-with it. A separate run with ``--record`` on a fresh clone of d6ba17b with an
-empty ``HOME`` gave the figures of the first release run and left the file
-unchanged. No ``--record`` run was made on a fresh clone of 79a4dce.
+with it. After the release run, a separate ``make signoff SIGNOFF_ARGS=--record``
+on a fresh clone of 4412415 (the code of 79a4dce, with later documents), placed
+where the lock is found and with an empty ``HOME``, gave SIGNOFF PASS in
+20 min 32 s with the lock compared (2 of 2), and wrote ``runs/signoff.csv``
+with the same figures, so the committed file stands unchanged. A separate
+``--record`` run on a fresh clone of d6ba17b had done the same for the first
+release run.
 
 Not run or open
 ---------------

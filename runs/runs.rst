@@ -121,6 +121,16 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,156 (sign-off cell area)
      - release.rst
+   * - --record, fresh clone, empty HOME
+     - 4412415
+     - sign-off, PASS, record unchanged
+     - +79.9 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (deck and router)
+     - 6,156 (sign-off cell area)
+     - release.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
