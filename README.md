@@ -24,7 +24,10 @@ rebuilt the block from synthesis to GDS and gave **SIGNOFF PASS** with the
 release bars: 28 checks passed, the recorded figures compared (19 of 19), both
 modes at SS, TT and FF, and every project check passed on the same layout
 (runs/release.rst). `make handoff` in the same clone wrote the views and read
-them back (runs/handoff.rst). Nothing is listed as open in `signoff/`.
+them back (runs/handoff.rst). Nothing is listed as open in `signoff/`. The
+commit is tagged `v1.0`. Later commits change documents, run records and a
+test target of CI only, and a `--record` run of a fresh clone of 4412415 gave
+SIGNOFF PASS with the same figures.
 
 What was run and what was not:
 
