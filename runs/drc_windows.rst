@@ -3,10 +3,11 @@ DRC window coverage
 
 Sign-off's DRC check clips the GDS into windows of about 10 um, 352 over the
 die, and runs the kit's deck on a draw of 71 of them. ``--seed`` draws others.
-Ten draws of the drc check alone were run on the release layout (commit
+Twenty draws of the drc check alone were run on the release layout (commit
 ac4a7de, the layout that the release-bar run of 79a4dce rebuilt, with the same
 final DEF, sha256 59c7cc55...), each with its own output folder, by the same
-commands as ``make drc-draws``. The count of distinct windows is made by
+commands as ``make drc-draws`` (the first ten, then seeds 11 to 20 as a second
+batch while the documents were written). The count of distinct windows is made by
 ``scripts/drc_windows.py``, which knows a window by the extent and the shape
 count of its file on every layer.
 
@@ -57,18 +58,59 @@ count of its file on every layer.
      - 226 s
      - 7
      - 0
+   * - seed 11
+     - 166 s
+     - 5
+     - 0
+   * - seed 12
+     - 177 s
+     - 9
+     - 0
+   * - seed 13
+     - 174 s
+     - 3
+     - 0
+   * - seed 14
+     - 156 s
+     - 9
+     - 0
+   * - seed 15
+     - 158 s
+     - 6
+     - 0
+   * - seed 16
+     - 161 s
+     - 1
+     - 0
+   * - seed 17
+     - 169 s
+     - 6
+     - 0
+   * - seed 18
+     - 198 s
+     - 1
+     - 0
+   * - seed 19
+     - 170 s
+     - 2
+     - 0
+   * - seed 20
+     - 167 s
+     - 2
+     - 0
 
 ::
 
-    FIGURE windows_checked 209 of 352
+    FIGURE windows_checked 253 of 352
     FIGURE judged_markers 0
     drc_windows: PASS
 
-The ten draws checked 209 of the 352 windows and found no marker in a rule that
-stock blocks keep. Each draw also reported about 120,000 markers in 14 or 15
-rules that stock blocks break too, which sign-off does not judge. The new
-windows per draw fall quickly, so the draws favour part of the die, and 143
-windows have not been checked on this layout. Which windows those are, and
+The twenty draws checked 253 of the 352 windows and found no marker in a rule
+that stock blocks keep. The first ten reached 209. Each draw also reported
+about 120,000 markers in 14 or 15 rules that stock blocks break too, which
+sign-off does not judge. The new windows per draw fall to one or two by the
+twentieth draw, so the draws favour part of the die, and 99 windows have not
+been checked on this layout. Which windows those are, and
 whether the draw can reach them at all, was not found out.
 
 Ten draws of the layout of 5e021c4 (the moved straps, before the repair margin

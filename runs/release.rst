@@ -24,7 +24,7 @@ items) in the whole runs of the project's checkout (1e6ccb0, ac4a7de) and of a
 fresh clone of d6ba17b placed where the lock is found. No fault, frozen
 database, rebuilt view or antenna rule applies to this block. The final DEF of
 the release clone is the same file (sha256 59c7cc55...) as that of the record
-run of ac4a7de and of the ten DRC draws in drc_windows.rst. The GDS files
+run of ac4a7de and of the twenty DRC draws in drc_windows.rst. The GDS files
 differ only in the dates of their records.
 
 First release-bar run
@@ -121,8 +121,8 @@ release run.
 Not run or open
 ---------------
 
-- The DRC deck checked 71 windows in the release run, and 209 of the
-  352 windows over ten draws of the same layout (drc_windows.rst).
+- The DRC deck checked 71 windows in the release run, and 253 of the
+  352 windows over twenty draws of the same layout (drc_windows.rst).
 - Setup at the SRAM pins, power and static drop rest on the SRAMs' typical-only
   views and on the macro power of the Specification. They are estimates.
 - The static drop holds for the bump plan of the Integration notes only.

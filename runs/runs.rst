@@ -108,7 +108,7 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0
      - +8.6 (sign-off)
      - 0
-     - 0 (deck and router); 0 in 209 windows (deck, ten draws)
+     - 0 (deck and router); 0 in 253 windows (deck, twenty draws)
      - 6,156 (sign-off cell area)
      - release.rst, drc_windows.rst
    * - release bars, fresh clone, empty HOME (release 1.0)

@@ -36,9 +36,9 @@ What was run and what was not:
   project's checkout), faults, frozen database, rebuilt views, antenna rules
   (none in the kit) and hierarchy levels (the block is flat).
 - LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
-- The DRC deck runs on a draw of 71 of the die's 352 windows. Ten draws on the
-  release layout checked 209 windows with no judged marker
-  (runs/drc_windows.rst). The other 143 windows are not checked.
+- The DRC deck runs on a draw of 71 of the die's 352 windows. Twenty draws on the
+  release layout checked 253 windows with no judged marker
+  (runs/drc_windows.rst). The other 99 windows are not checked.
 - Setup at the SRAM pins, power and static IR drop rest on the SRAMs'
   typical-only views and the macro power of the Specification, so they are
   estimates.
@@ -77,7 +77,7 @@ rests on the SRAMs' typical-only views.
 | static IR drop per rail, SS | 3% | VDD 2.45%, VSS 2.57% (estimate, with the bump plan of the Integration notes) | sign-off |
 | grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | own |
 | shapes above M7 | none | none | sign-off |
-| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (209 of 352 over ten draws); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (253 of 352 over twenty draws); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | bench |
 | the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`) | bench |
