@@ -6,10 +6,9 @@ die, and runs the kit's deck on a draw of 71 of them. ``--seed`` draws others.
 Twenty draws of the drc check alone were run on the release layout (commit
 ac4a7de, the layout that the release-bar run of 79a4dce rebuilt, with the same
 final DEF, sha256 59c7cc55...), each with its own output folder, by the same
-commands as ``make drc-draws`` (the first ten, then seeds 11 to 20 as a second
-batch while the documents were written). The count of distinct windows is made by
-``scripts/drc_windows.py``, which knows a window by the extent and the shape
-count of its file on every layer.
+commands as ``make drc-draws`` (seeds 11 to 20 in a second batch). The count of
+distinct windows is made by ``scripts/drc_windows.py``, which knows a window by
+the extent and the shape count of its file on every layer.
 
 .. list-table::
    :header-rows: 1
