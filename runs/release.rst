@@ -17,9 +17,9 @@ runs/handoff.rst.
     PASS  goals        2 of 2 items passed, 0 s
     check_clock SS 6_final.def: PASS  (also TT, FF, vt, grid, size, sources, scan shift, four-state)
 
-The lock check was not applicable in that clone, because it stands outside the
-project's folder and finds no locked copy to compare (``there is no
-../shared/lock, so nothing was compared``). The lock was compared (2 of 2
+The lock check was not applicable in that clone, because the clone stands
+outside the project's folder and the check finds no locked copy to compare.
+The lock was compared (2 of 2
 items) in the whole runs of the project's checkout (1e6ccb0, ac4a7de) and of a
 fresh clone of d6ba17b placed where the lock is found. No fault, frozen
 database, rebuilt view or antenna rule applies to this block. The final DEF of
