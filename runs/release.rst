@@ -19,9 +19,9 @@ runs/handoff.rst.
 
 The lock check was not applicable in that clone, because the clone stands
 outside the project's folder and the check finds no locked copy to compare.
-The lock was compared (2 of 2
-items) in the whole runs of the project's checkout (1e6ccb0, ac4a7de) and of a
-fresh clone of d6ba17b placed where the lock is found. No fault, frozen
+The lock was compared (2 of 2 items) in the whole runs of the project's
+checkout (1e6ccb0, ac4a7de) and of the fresh clones of d6ba17b and 4412415
+that were placed where the lock is found. No fault, frozen
 database, rebuilt view or antenna rule applies to this block. The final DEF of
 the release clone is the same file (sha256 59c7cc55...) as that of the record
 run of ac4a7de and of the twenty DRC draws in drc_windows.rst. The GDS files
