@@ -3,6 +3,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 comma := ,
 
+# sign-off level: the 850 MHz grade or the 1 GHz grade of the same design,
+# each built in a folder of its own
+LEVELS := imola_cqs imola_cqs_1ghz
+LEVEL ?= imola_cqs
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), one of $(LEVELS) expected)
+endif
+
+# core_clk period of each level in ps, as its limits give it
+core_period_imola_cqs := 1176
+core_period_imola_cqs_1ghz := 1000
+export CORE_PERIOD := $(core_period_$(LEVEL))
+
 # design, as design.json lists it
 read_design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')
 TOP := $(call read_design,["top"])
@@ -14,16 +27,17 @@ BENCH_FILES := $(call read_design,["bench"]["files"])
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 RESET_PORTS := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(reset["port"] for reset in [design["reset"]] + (design.get("more_resets") or [])))')
-PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PERIOD_NS := $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
 
 # kit and build folders
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-BUILD := $(CURDIR)/build
+BUILD := $(CURDIR)/build/$(LEVEL)
+PLATFORM_BUILD := $(CURDIR)/build/platform
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT_DIR)/lib/NLDM
-PLATFORM_DIR := $(BUILD)/platform/asap7_m7
-PLATFORM_OK := $(BUILD)/platform/asap7_m7.ok
+PLATFORM_DIR := $(PLATFORM_BUILD)/asap7_m7
+PLATFORM_OK := $(PLATFORM_BUILD)/asap7_m7.ok
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/$(TOP).sdc
@@ -53,10 +67,10 @@ PLATFORM_INPUTS := scripts/derive_platform.tcl scripts/check_platform.tcl \
     $(addprefix $(KIT_DIR)/,lef/asap7_tech_1x_201209.lef rcx_patterns.rules setRC.tcl fastroute.tcl openRoad/make_tracks.tcl) \
     $(wildcard $(KIT_DIR)/openRoad/pdn/*.tcl)
 
-$(BUILD)/platform/inputs.sha256: FORCE
+$(PLATFORM_BUILD)/inputs.sha256: FORCE
 	$(call stamp,$(PLATFORM_INPUTS),ls -R $(KIT_DIR);)
 
-$(PLATFORM_OK): $(BUILD)/platform/inputs.sha256
+$(PLATFORM_OK): $(PLATFORM_BUILD)/inputs.sha256
 	tclsh scripts/derive_platform.tcl $(KIT_DIR) $(PLATFORM_DIR)
 	tclsh scripts/check_platform.tcl $(KIT_DIR) $(PLATFORM_DIR)
 	touch $@
@@ -68,7 +82,7 @@ platform: $(PLATFORM_OK)
 .PHONY: check-platform-case
 check-platform-case: $(PLATFORM_OK)
 	@for fault in no_pad via_rc; do \
-	  case_dir=$(BUILD)/platform/case_$$fault; \
+	  case_dir=$(PLATFORM_BUILD)/case_$$fault; \
 	  tclsh tests/cases/bad_platform.tcl $(PLATFORM_DIR) $$case_dir $$fault || exit 1; \
 	  if tclsh scripts/check_platform.tcl $(KIT_DIR) $$case_dir > $$case_dir.log 2>&1; then \
 	    echo "not caught: check_platform passed on $$fault"; exit 1; \
@@ -81,7 +95,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(SS_L
     $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl $(SYNTH_TOOL_FILES)
 
 $(SYNTH_DIR)/inputs.sha256: $(PLATFORM_OK) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION);)
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION); echo $(CORE_PERIOD);)
 
 synth: $(SYNTH_NETLIST)
 
@@ -102,24 +116,47 @@ $(BENCH_DIR)/inputs.sha256: FORCE
 
 bench: $(BENCH_DIR)/passed
 
+# design file of the level: the 1 GHz grade reads design.json with its own
+# core period, written into its build folder
+LEVEL_DESIGN := $(if $(filter imola_cqs,$(LEVEL)),design.json,build/$(LEVEL)/design.json)
+
+build/imola_cqs_1ghz/design.json: design.json Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["clocks"][0].update(period_ns=$(PERIOD_NS), target_ns=$(PERIOD_NS)); \
+	  json.dump(design, sys.stdout, indent=2); print()' > $@
+
 # continuous integration: flow/flow.mk names its targets and the layout for
-# the early sign-off run, which is else the synthesized netlist
+# the early sign-off run, which is else the synthesized netlist. The function
+# checks run at 850 MHz only, since both grades share the RTL and the testbench.
 CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
+ci_checks_imola_cqs := lock,design,bench,coverage,mutants
+ci_checks_imola_cqs_1ghz := lock,design
 
-ci: $$(CI_FLOW_TARGETS) equiv $$(EARLY_LAYOUT)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
-	signoff run signoff/$(TOP).toml --early $(EARLY_LAYOUT) --out $(BUILD)/signoff/early
+.PHONY: ci ci-level
+ci:
+	$(MAKE) --no-print-directory LEVEL=imola_cqs ci-level
+	$(MAKE) --no-print-directory LEVEL=imola_cqs_1ghz ci-level
 
-# sign-off: the whole command on the final layout, then the project's own
-# checks on the same layout, which run even when the command fails
+ci-level: $$(CI_FLOW_TARGETS) equiv $$(EARLY_LAYOUT) $(LEVEL_DESIGN)
+	signoff run signoff/$(LEVEL).toml --only $(ci_checks_$(LEVEL)) -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_LAYOUT) --out $(BUILD)/signoff/early
+
+# sign-off of both levels: the whole command on each final layout, then the
+# project's own checks on the same layout, which run even when the command fails
 SIGNOFF_THREADS ?= 8
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: final bench
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+.PHONY: signoff signoff-level
+signoff:
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; exit $$status
+
+signoff-level: final bench $(LEVEL_DESIGN)
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  exit $$status

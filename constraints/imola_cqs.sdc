@@ -1,7 +1,9 @@
 # times in ps, loads in fF
 
-# clocks
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# clocks: the core period is the speed grade's, 1176 at 850 MHz and 1000 at
+# 1 GHz, and the make files and sign-off configurations pass it on
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_hclk -period 2500 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk ahb_hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ahb_hclk}]
@@ -22,12 +24,12 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # AHB to core crossing. The clocks are asynchronous, so setup and hold between
 # them mean nothing. The held address and data and the request are bounded to
 # one core period instead, which keeps the data ahead of the synchronized request.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 
 # core to AHB crossing, bounded the same way: the acknowledge, the ready flag
 # and the read data, all held until the AHB side has taken them.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 
 # port budgets count from the mean clock arrival at the registers
@@ -67,13 +69,14 @@ set_input_delay {*}$ahb -min 0 $ahb_inputs
 set_output_delay {*}$ahb -max 1100 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
-# tick
-set_input_delay {*}$core -max 588 [get_ports tick_1us]
+# tick, half the core period
+set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports tick_1us]
 set_input_delay {*}$core -min 0 [get_ports tick_1us]
 
-# core_rst_n gets 200 ps, not half the period: the readies are ANDed with the
-# reset pin, and at 588 ps the path to cpl_ready would miss by 67 ps or more.
-# The reset controller drives the pin from a register.
+# core_rst_n gets 200 ps at both grades, not half the period: the readies are
+# ANDed with the reset pin, and at half the period the path to cpl_ready would
+# miss by 67 ps or more at 850 MHz. The reset controller drives the pin from a
+# register.
 set_input_delay {*}$core -max 200 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
@@ -85,9 +88,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 588 [get_ports $core_scan_in]
+set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 588 [get_ports $core_scan_out]
+set_output_delay {*}$core -max [expr {$core_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ahb -max 1250 [get_ports {scan_in[15]}]
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[15]}]

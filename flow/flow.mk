@@ -1,6 +1,6 @@
 FLOW_BUILD ?= $(abspath $(or $(BUILD),build))/flow
 FLOW_PLATFORM ?= $(abspath $(or $(PLATFORM_DIR),build/platform/asap7_m7))
-FLOW_NETLIST ?= $(abspath $(or $(SYNTH_NETLIST),build/synth/imola_cqs.v))
+FLOW_NETLIST ?= $(abspath $(or $(SYNTH_NETLIST),build/imola_cqs/synth/imola_cqs.v))
 FLOW_SDC ?= $(abspath $(or $(SYNTH_SDC),constraints/imola_cqs.sdc))
 FLOW_THREADS ?= 8
 
@@ -24,7 +24,10 @@ cts: $(flow_results)/4_cts.odb $(flow_results)/4_cts.def
 route: $(flow_results)/5_route.odb
 final: $(flow_results)/6_final.def $(flow_results)/6_final.v $(flow_results)/6_final.gds
 
-CI_FLOW_TARGETS = place check-floorplan check-floorplan-case check-place check-place-case check-platform-case
+CI_FLOW_TARGETS = place check-floorplan check-place
+ifeq ($(LEVEL),imola_cqs)
+CI_FLOW_TARGETS += check-floorplan-case check-place-case check-platform-case
+endif
 EARLY_LAYOUT = $(flow_results)/3_place.def
 
 # settings by stage
@@ -38,7 +41,7 @@ $(flow_objects)/%.settings: $(flow_config)
 
 $(flow_objects)/inputs.settings: FORCE
 	@mkdir -p $(@D)
-	@echo "$(FLOW_PLATFORM) $(FLOW_NETLIST) $(FLOW_SDC)" > $@.new
+	@echo "$(FLOW_PLATFORM) $(FLOW_NETLIST) $(FLOW_SDC) $(CORE_PERIOD)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
