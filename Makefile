@@ -161,6 +161,32 @@ signoff-level: final bench $(LEVEL_DESIGN)
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  exit $$status
 
+# worst setup slack by path class at SS, from the sign-off runs of both levels
+.PHONY: path-classes
+path-classes:
+	python3 scripts/path_classes.py $(foreach level,$(LEVELS),"$(level)=build/$(level)/signoff/$(level)/timing/func/SS")
+
+# views of both grades, whose abstracts must be alike, so that the chip takes
+# either; the comparison must fail on an abstract with one supply strap cut short
+.PHONY: handoff-grades check-abstracts check-abstracts-case
+abstract_of = build/$(1)/handoff/imola_cqs.lef
+
+handoff-grades:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
+	$(MAKE) --no-print-directory check-abstracts check-abstracts-case
+
+check-abstracts:
+	python3 scripts/compare_abstracts.py $(foreach level,$(LEVELS),$(call abstract_of,$(level)))
+
+check-abstracts-case:
+	@mkdir -p build/cases
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("  PIN VDD"); \
+	  strap = re.compile(r"(RECT\s+\S+\s+\S+\s+\S+\s+)(\S+)").search(text, start); \
+	  sys.stdout.write(text[:strap.start(2)] + "%g" % (float(strap.group(2)) - 1) + text[strap.end(2):])' \
+	  $(call abstract_of,imola_cqs) > build/cases/short_strap.lef
+	! python3 scripts/compare_abstracts.py $(call abstract_of,imola_cqs) build/cases/short_strap.lef > build/cases/short_strap.log
+	grep -q '^FAIL pin VDD differs' build/cases/short_strap.log
+
 FORCE:
 
 include tools/tools.mk
