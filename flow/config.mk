@@ -25,6 +25,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 2.16
+# The core that 52% gave the 850 MHz netlist (release 1.0) holds for both
+# grades, since the chip floorplan takes either. The 1 GHz netlist alone
+# would widen the die by 0.27 um.
+export FLOORPLAN_CORE_SIZE = 214.812 152.28
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

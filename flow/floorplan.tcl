@@ -60,6 +60,13 @@ for { set round 0 } { $round < 3 } { incr round } {
   set taps [expr { $rows * $core_width / (4.0 * $::env(TAP_DISTANCE)) + 2.0 * ($rows + $macro_rows) }]
 }
 
+# A fixed core, where one is given, replaces the estimate, so that both speed
+# grades keep the outline that the estimate gave the 850 MHz netlist.
+if { [info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne "" } {
+  lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+  set rows [expr { int(round($core_height / $row_height)) }]
+}
+
 # snap to rows and sites
 set core_height [expr { $rows * $row_height }]
 set core_width [expr { round($core_width / $site_width) * $site_width }]
