@@ -8,8 +8,9 @@ to the RDMA transport engine when a deficit round-robin scheduler grants their
 queue. The NIC contains two copies of the block, one per pair of 200GbE ports, so
 the block is hardened once and placed twice.
 
-The block is built on ASAP7 with the metal stack cut to M7, at 850 MHz, with about
-50,000 placed instances and 18 SRAM macros. It is one flat level with top module
+The block is built on ASAP7 with the metal stack cut to M7, at 850 MHz and in a
+1 GHz grade (see Speed grades), with about 45,000 placed instances and 18 SRAM
+macros. It is one flat level with top module
 ``imola_cqs``. Synthesis keeps the unit hierarchy for timing reports and
 equivalence, and the layout is flat.
 
@@ -491,7 +492,7 @@ and only the AHB side's state is reset. The crossing rules under Register port
 keep a handshake in flight either complete or not carried out.
 
 ``tick_1us`` is a one-cycle pulse synchronous to ``core_clk``, once in 850 cycles at
-speed.
+850 MHz and once in 1,000 cycles at 1 GHz (see Speed grades).
 
 Timing budget
 -------------
@@ -557,6 +558,48 @@ interface, less 35 ps of uncertainty, they have:
 These paths include the wire from the south edge to the west and east edges, up
 to about 200 um. At half the period (588 ps) for ``core_rst_n`` the path to
 ``cpl_ready`` would have -67 ps, which is why the early budget is required.
+
+Speed grades
+------------
+
+The block has two speed grades, which are the same design: the same RTL, ports,
+macros, die, pin positions and grid, so that the chip floorplan takes either.
+Each is a sign-off level of its own, built in its own folder from the same
+scripts (``make LEVEL=...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``imola_cqs``
+     - ``imola_cqs_1ghz``
+   * - ``core_clk`` period, functional
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+   * - crossing bound, AHB to core and core to AHB
+     - 1,176 ps
+     - 1,000 ps
+   * - ``tick_1us`` input budget, half the core period
+     - 588 ps
+     - 500 ps
+   * - ``tick_1us`` interval
+     - 850 cycles
+     - 1,000 cycles
+   * - macro power for IR (256x128, 256x64, 256x34)
+     - 6, 4 and 3 mW
+     - 7.1, 4.7 and 3.5 mW
+   * - ``ahb_hclk``, scan shift, port budgets, ``core_rst_n`` budget, targets
+     - as stated above
+     - the same
+
+The port budgets are the neighbours' figures and do not scale with the period.
+At 1 GHz the macro-to-flop path leaves 1,000 - 35 - 240 - 40 - 34 - 15 = 636 ps
+for logic and wire with no skew, and the reset paths from ``core_rst_n`` keep
+200 ps at the input, so they have 145 ps to ``cpl_ready``, 235 ps to
+``sqh_ready``, 315 ps to ``crd_ready`` and 345 ps to ``dsc_valid``, including the
+wire from the south pin. Scan shift is the same at both grades. The core of
+214.812 x 152.28 um is set for both grades, since the 1 GHz netlist at 52%
+would have widened the die by 0.27 um.
 
 Floorplan
 ---------
@@ -819,8 +862,8 @@ Targets
      - 14 cycles
      - testbench assertion ``latency_idle_queue``
    * - size
-     - about 50,000 placed instances
-     - sign-off placed instance count
+     - about 45,000 placed instances, taps and macros included, fill and decap aside
+     - sign-off placed cell count, with taps and macros added
 
 Measured performance
 --------------------

@@ -46,7 +46,42 @@ moves logic only. Every figure below is from a full-size netlist, with all
      -
      - with the clock tree and 3,688 hold buffers, taps and macros
 
-The plan expects about 50,000 placed instances. Eight banks is the largest
+Placed size of release 1.0
+--------------------------
+
+Sign-off counts 40,923 placed cells on the release 1.0 layout (commit 79a4dce,
+final DEF sha256 59c7cc55...): every standard cell except tap, fill and decap
+cells, and no macro. The plan's corrected figure of about 45,000 placed
+instances counts the taps and macros too and leaves fill and decap aside. On
+that count the same layout holds 45,817 instances, as the component list of
+the final DEF gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - count
+     - counted by sign-off
+   * - standard cells, buffers and registers
+     - 40,923
+     - yes (``placed_cells``)
+   * - tap and end cells
+     - 4,876
+     - no
+   * - macros
+     - 18
+     - no
+   * - fill cells
+     - 21,826
+     - no, and not in the plan's figure
+   * - decap cells
+     - 44,576
+     - no, and not in the plan's figure
+
+Sizing decision
+---------------
+
+The plan first expected about 50,000 placed instances. Eight banks is the largest
 setting the specification accepts and gives the most instances, about 44,600
 after routing, so ``CTX_BANKS`` stays at 8. Four banks would take the block
 further from the target and below the two-cycle rate. No logic is added to
