@@ -273,3 +273,71 @@ foreach net {VDD VSS} {
   }
 }
 utl::info FLW 154 "$capped rail cut arrays given M2 end caps"
+
+# V5 arrays in the via stacks
+# the kit's generate rule for V5 keeps routing vias to one cut, so every rail
+# and macro stack reached M6 through a single V5 cut, seven times the
+# resistance of the V4 and V6 arrays beside it. Each single cut becomes a row
+# of cuts 82 nm apart (the deck asks 33 nm between cuts), as many as the M5
+# landing of the stack holds with 11 nm of enclosure at its ends, and an odd
+# number, so that the middle cut stays where the single one stood.
+set tech [ord::get_db_tech]
+set v5 [$tech findLayer V5]
+set m5 [$tech findLayer M5]
+set v5_pitch 82
+set widened 0
+foreach net {VDD VSS} {
+  set landing_width [dict create]
+  set singles {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] || [$box getBlockVia] == "NULL" } {
+        continue
+      }
+      set via [$box getBlockVia]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if { $bottom eq "M4" && $top eq "M5" } {
+        foreach shape [$via getBoxes] {
+          if { [$shape getTechLayer] eq $m5 } {
+            dict set landing_width [$box getViaXY] [expr { [$shape xMax] - [$shape xMin] }]
+          }
+        }
+      } elseif { $bottom eq "M5" && $top eq "M6" && [$via hasParams] } {
+        set params [$via getViaParams]
+        if { [$params getNumCutRows] == 1 && [$params getNumCutCols] == 1 } {
+          lappend singles [list $swire $box $via]
+        }
+      }
+    }
+  }
+
+  foreach single $singles {
+    lassign $single swire box via
+    set centre [$box getViaXY]
+    if { ![dict exists $landing_width $centre] } {
+      continue
+    }
+    set params [$via getViaParams]
+    set cut_width [$params getXCutSize]
+    set reach [expr { [dict get $landing_width $centre] / 2 - [$params getXBottomEnclosure] - $cut_width / 2 }]
+    set side [expr { int(floor(double($reach) / $v5_pitch)) }]
+    if { $side < 1 } {
+      continue
+    }
+    set columns [expr { 2 * $side + 1 }]
+    set name "[$via getName]_row$columns"
+    set row [$block findVia $name]
+    if { $row == "NULL" } {
+      set row [odb::dbVia_create $block $name]
+      $params setXCutSpacing [expr { $v5_pitch - $cut_width }]
+      $params setNumCutCols $columns
+      $row setViaParams $params
+    }
+    lassign $centre x y
+    odb::dbSBox_create $swire $row $x $y STRIPE
+    odb::dbSBox_destroy $box
+    incr widened
+  }
+}
+utl::info FLW 156 "$widened single V5 cuts widened to rows"
