@@ -15,6 +15,7 @@ endif
 core_period_imola_cqs := 1176
 core_period_imola_cqs_1ghz := 1000
 export CORE_PERIOD := $(core_period_$(LEVEL))
+export LEVEL
 
 # design, as design.json lists it
 read_design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(value if isinstance(value, str) else " ".join(value))')

@@ -6,7 +6,7 @@ were given only the requirements and the plan. They worked concrete cases throug
 it step by step (area and pin counts, timing budgets across corners, the clock and
 power plans, and the design's own hazards) and reported only faults they could
 show with a failing case. Cases 24 to 27 come from a second review of the revised
-plan.
+plan, and cases 28 to 32 from a review of the 1 GHz grade against its budgets.
 
 Each fix is part of the Specification. Tests are named by testbench run and case
 (``run/case``). Where a run is named without a case, its figure or the reference
@@ -238,3 +238,46 @@ model's check of its descriptors covers the finding.
      - Sign-off timing of ``core_rst_n`` to ``cpl_ready``, ``sqh_ready``,
        ``crd_ready`` and ``dsc_valid`` at SS, and
        ``core_reset/offer_in_reset_cycle``
+   * - 28
+     - The first plan of the 1 GHz grade scaled the stream port budgets with the
+       period (527, 451, 383 and 357 ps), which takes 63 to 93 ps from the
+       neighbours, whose floorplan does not change.
+     - serious
+     - The budgets stay 620, 530, 450 and 420 ps at both grades, in the locked
+       limits and in the constraints.
+     - Sign-off port budgets of the level ``imola_cqs_1ghz`` (runs/grade_1ghz.rst)
+   * - 29
+     - ``core_rst_n`` was given half the period in one place and 200 ps in
+       another. At half the period the path to ``cpl_ready`` has
+       1,000 - 500 - 620 - 35 = -155 ps at 1 GHz.
+     - serious
+     - 200 ps at both grades, which leaves 145 ps to ``cpl_ready`` at 1 GHz
+       (Specification, Speed grades).
+     - Sign-off setup of ``core_rst_n`` to ``cpl_ready`` at 1 GHz, SS
+       (runs/grade_1ghz.rst)
+   * - 30
+     - In scan shift, half the period in and half out leaves -35 ps on the paths
+       from ``core_rst_n`` and ``ahb_hresetn`` to the readies.
+     - serious
+     - No change to the budgets. The tester holds both resets inactive in shift,
+       and the shift constraints set them by case analysis at both grades.
+     - Sign-off timing in shift at both levels
+   * - 31
+     - By the plan's budget the bank loop is 165 ps short at 1 GHz
+       (635 ps against 550 ps of logic and 250 ps of wire), and the loop cannot
+       take a stage.
+     - serious
+     - Measured instead of budgeted: macro read paths had 203 ps or more at
+       850 MHz. A placed trial at 1 GHz came first, read by path class, with no
+       stage added to the loop.
+     - Path classes of the placed trial (runs/grade_1ghz.rst, ``make path-classes``)
+   * - 32
+     - Macro power scaled by 1.176 puts VSS drop near 3.0% at 1 GHz, and a grid
+       that differed between the grades would change the abstract's M7 supply
+       shapes.
+     - serious
+     - One grid for both grades, changed only in via stacks (V5 rows) with the
+       straps in place, judged on each run's own power and signed off at both
+       levels.
+     - Sign-off IR at both levels, and ``make check-abstracts``
+       (runs/grade_1ghz.rst)

@@ -3,16 +3,33 @@ imola_cqs,bench_cycles_per_capsule,1.741
 imola_cqs,bench_mixed_quanta_cycles_per_capsule,1.731
 imola_cqs,bench_single_bank_cycles_per_capsule,5.609
 imola_cqs,bench_single_queue_cycles_per_capsule,4.016
-imola_cqs,cell_area_um2,6156.1
+imola_cqs,cell_area_um2,6119.68
 imola_cqs,core_area_um2,32711.6
 imola_cqs,die_area_um2,34316.1
 imola_cqs,excepted_endpoints,164
 imola_cqs,exceptions,11
-imola_cqs,hold_slack_ns,0.008645
+imola_cqs,hold_slack_ns,0.008562
 imola_cqs,max_delays_ns,1.176
 imola_cqs,period_ns,1.176
-imola_cqs,power_mw,122.776
-imola_cqs,setup_slack_ns,0.079866
+imola_cqs,power_mw,122.718
+imola_cqs,setup_slack_ns,0.08441
 imola_cqs,synth_cells,32590
 imola_cqs,timed_endpoints,32786
-imola_cqs,wire_length_um,468285
+imola_cqs,wire_length_um,467107
+imola_cqs_1ghz,bench_cycles_per_capsule,1.763
+imola_cqs_1ghz,bench_mixed_quanta_cycles_per_capsule,1.731
+imola_cqs_1ghz,bench_single_bank_cycles_per_capsule,5.609
+imola_cqs_1ghz,bench_single_queue_cycles_per_capsule,4.016
+imola_cqs_1ghz,cell_area_um2,6247.09
+imola_cqs_1ghz,core_area_um2,32711.6
+imola_cqs_1ghz,die_area_um2,34316.1
+imola_cqs_1ghz,excepted_endpoints,164
+imola_cqs_1ghz,exceptions,11
+imola_cqs_1ghz,hold_slack_ns,-0.002153
+imola_cqs_1ghz,max_delays_ns,2.176
+imola_cqs_1ghz,period_ns,1
+imola_cqs_1ghz,power_mw,144.583
+imola_cqs_1ghz,setup_slack_ns,0.028905
+imola_cqs_1ghz,synth_cells,33060
+imola_cqs_1ghz,timed_endpoints,32786
+imola_cqs_1ghz,wire_length_um,491334
