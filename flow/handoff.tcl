@@ -28,21 +28,132 @@ proc read_text { path } {
   return $text
 }
 
+# {pin clock type edge first last value}: each setup and hold table of a
+# model's input pins, its lines and its entry at zero transitions
+proc check_tables { lines } {
+  set starts {}
+  set template ""
+  set tables {}
+  set pin ""
+  set clock ""
+  set type ""
+  set first -1
+  set number -1
+  foreach line $lines {
+    incr number
+    if { [regexp {^\s*lu_table_template\((\S+)\)} $line -> template] } {
+      continue
+    }
+    if { $template ne "" && [regexp {^\s*index_[12]\("([^,"]+)} $line -> start] } {
+      dict lappend starts $template $start
+      continue
+    }
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set template ""
+      set clock ""
+      set type ""
+      continue
+    }
+    if { [regexp {^\s*related_pin : "([^"]+)"} $line -> clock] } {
+      continue
+    }
+    if { [regexp {^\s*timing_type : (\w+);} $line -> type] } {
+      continue
+    }
+    if { $type in {setup_rising hold_rising} && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge table] } {
+      if { [dict get $starts $table] ne {0 0} } {
+        utl::error FLW 305 "table $table of $pin does not start at zero transitions"
+      }
+      set first [expr { $number + 1 }]
+      set value ""
+      continue
+    }
+    if { $first >= 0 } {
+      if { $value eq "" && [regexp {values\("(-?[0-9.e-]+)} $line -> value] } {
+      }
+      if { [regexp {\);\s*$} $line] } {
+        lappend tables $pin $clock $type $edge $first $number $value
+        set first -1
+      }
+    }
+  }
+  if { [llength $tables] == 0 } {
+    utl::error FLW 306 "no setup or hold tables in the model"
+  }
+  return $tables
+}
+
 # timing model of one corner
 # one corner a session, because with several corners loaded the fast model
 # takes the slow corner's delays
 if { [info exists ::env(HANDOFF_CORNER)] } {
   read_timing
-  write_timing_model -library_name imola_cqs_$::env(HANDOFF_CORNER) $::env(HANDOFF_OUT)
+  write_timing_model -library_name [file rootname [file tail $::env(HANDOFF_OUT)]] $::env(HANDOFF_OUT)
 
-  # The mean arrival is taken here, from the clock pins with no driver and no
-  # derates, because that is the latency that a model's ports add to a budget.
+  # The model writer leaves out arcs that start at an output pin, such as CON
+  # to SN of the full adders, and its setup checks then read short of the
+  # block's own timing (8 ps at FF into u_event_in.credit_ready). Each input's
+  # setup and hold are therefore measured here with the whole timer, at zero
+  # transitions and no uncertainty, and a table that reads less is raised to
+  # the measured value at its first entry.
+  set text [read_text $::env(HANDOFF_OUT)]
+  set lines [split $text \n]
+  set tables [check_tables $lines]
+  set_clock_uncertainty 0 [all_clocks]
+  set raised 0
+  set worst 0.0
+  foreach { pin clock type edge first last value } $tables {
+    set port [get_ports $pin]
+    set_input_delay 0 -clock $clock $port
+    set side [expr { $type eq "setup_rising" ? "max" : "min" }]
+    set found ""
+    foreach path [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side -group_path_count 20] {
+      # a path on to an output belongs to the model's delay arcs
+      if { ![[$path pin] is_top_level_port] } {
+        set found $path
+        break
+      }
+    }
+    if { $found eq "" } {
+      continue
+    }
+    set slack [expr { [$found slack] * 1e12 }]
+    set period [expr { [get_property [get_clocks $clock] period] }]
+    set measured [expr { $side eq "max" ? $period - $slack : -$slack }]
+    set shift [expr { $measured - $value }]
+    if { $shift < 0.05 } {
+      continue
+    }
+    incr raised
+    set worst [expr { max($worst, $shift) }]
+    puts [format "raised %s %s %s by %.2f ps (%.2f to %.2f)" $pin $type $edge $shift $value $measured]
+    for { set line $first } { $line <= $last } { incr line } {
+      regsub -all {(-?[0-9]+(?:\.[0-9]+)?(?:e-?[0-9]+)?)} [lindex $lines $line] "\[format %.2f \[expr {\\1 + $shift}\]\]" script
+      lset lines $line [subst -nobackslashes -novariables $script]
+    }
+  }
+  puts [format "raised %d check tables, at most by %.2f ps" $raised $worst]
+  set channel [open $::env(HANDOFF_OUT) w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  if { ![info exists ::env(HANDOFF_ARRIVAL)] } {
+    exit
+  }
+
+  # The mean arrival is taken here, from the clock pins with no driver. Sign-off
+  # counts each budget from the register nearest that mean, at its late arrival
+  # on max paths and its early arrival on min paths, so both are kept too.
   set channel [open $::env(HANDOFF_ARRIVAL) w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set time [mean_clock_arrival $name]
-    puts $channel [format "%s %.1f" $name $time]
-    puts [format "mean arrival %s %.1f" $name $time]
+    set pin [lindex [at_mean_arrival $name] end]
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    if { ![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+      utl::error FLW 304 "no rising arrival of $name at [get_full_name $pin]"
+    }
+    puts $channel [format "%s %.1f %.1f %.1f" $name $time $early $late]
+    puts [format "arrival %s mean %.1f, at %s early %.1f late %.1f" $name $time [get_full_name $pin] $early $late]
   }
   close $channel
   exit
@@ -63,10 +174,12 @@ if { [info exists ::env(HANDOFF_MODE)] } {
   }
 
   set arrivals {}
+  set references {}
   foreach path $::env(HANDOFF_ARRIVALS) {
     regexp {_([A-Z]+)\.arrival$} $path -> corner
-    foreach { clock time } [read_text $path] {
+    foreach { clock time early late } [read_text $path] {
       dict set arrivals $clock $corner $time
+      dict set references $clock $corner [list $early $late]
     }
   }
   if { [dict size $arrivals] == 0 } {
@@ -80,6 +193,8 @@ if { [info exists ::env(HANDOFF_MODE)] } {
   puts $channel "# Mean clock arrival at the block's registers from its clock pins, by corner."
   puts $channel "# With a timing model, add it to each input delay and take it off each output delay."
   puts $channel "set imola_cqs_clock_arrival {$arrivals}"
+  puts $channel "# Early and late arrival, from the clock pins, of the register nearest the mean."
+  puts $channel "set imola_cqs_reference_arrival {$references}"
   close $channel
   exit
 }

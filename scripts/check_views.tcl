@@ -378,6 +378,8 @@ proc run_checks { } {
     regexp {^(\S+)} $line -> word
     if { [regexp {^set imola_cqs_clock_arrival \{(.*)\}$} $line -> arrivals] } {
       continue
+    } elseif { [regexp {^set imola_cqs_reference_arrival } $line] } {
+      continue
     } elseif { $word eq "current_design" } {
       incr skipped
     } elseif { $word eq "set_timing_derate" && [string match {*get_lib_cells*} $line] } {
