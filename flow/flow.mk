@@ -182,9 +182,11 @@ check-place-case: $(flow_results)/3_place.odb $(flow_objects)/vars.tcl flow/chec
 HANDOFF_DIR ?= $(abspath $(or $(BUILD),build))/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_SHIFT_CORNERS := SS FF
 HANDOFF_MODES := func shift
 handoff_views := $(addprefix $(HANDOFF_DIR)/imola_cqs,.gds .lef .v .spef \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach corner,$(HANDOFF_SHIFT_CORNERS),_shift_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 handoff_arrivals := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/imola_cqs_$(corner).arrival)
 handoff_sdc_func := constraints/func.sdc constraints/imola_cqs.sdc
 handoff_sdc_shift := constraints/shift.sdc
@@ -217,6 +219,10 @@ $(HANDOFF_WORK)/model.sdc: $(handoff_sdc_func) flow/flow.mk
 	@mkdir -p $(@D)
 	cat $(handoff_sdc_func) | grep -v -E -e '^set_driving_cell' > $@
 
+$(HANDOFF_WORK)/model_shift.sdc: $(handoff_sdc_shift) flow/flow.mk
+	@mkdir -p $(@D)
+	cat $(handoff_sdc_shift) | grep -v -E -e '^set_driving_cell' > $@
+
 # each model session also measures the mean clock arrival of its corner
 $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
 	  $(HANDOFF_WORK)/model.sdc flow/handoff.tcl
@@ -225,6 +231,14 @@ $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_resul
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/imola_cqs_$*.arrival \
 	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_$*.log; exit 1; }
+
+# scan shift models, from the shift constraints
+$(HANDOFF_DIR)/imola_cqs_shift_%.lib: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
+	  $(HANDOFF_WORK)/model_shift.sdc flow/handoff.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/model_shift.sdc \
+	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$@ \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_shift_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/imola_cqs_shift_$*.log; exit 1; }
 
 # constraints that name no file outside themselves, resolved at the slow corner
 $(HANDOFF_DIR)/imola_cqs_func.sdc: $(handoff_sdc_func)
@@ -249,8 +263,41 @@ check_views = VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef VIEWS_
 	VIEWS_SIGNOFF=$(HANDOFF_SIGNOFF)/timing/func/$(1) VIEWS_DIR=$(3) VIEWS_DOCS="doc/interface.rst doc/integration.rst" \
 	$(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/check_views.tcl
 
+# Each model and the flat block, from the netlist and parasitics of the
+# same layout, are timed in the same two-copy top under the same top
+# constraints, one corner a session. Every interface, direction and check
+# must agree within VIEWS_LIMIT ps, or stand in the exceptions table of the
+# integration notes with its bound.
+VIEWS_STA ?= sta
+VIEWS_LIMIT ?= 5.0
+HANDOFF_COMPARE := $(HANDOFF_WORK)/compare
+handoff_runs := $(foreach corner,$(HANDOFF_CORNERS),func_$(corner)) $(foreach corner,$(HANDOFF_SHIFT_CORNERS),shift_$(corner))
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+compare_views = VIEWS_KIND=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_SDC=$(HANDOFF_DIR)/imola_cqs_$(2).sdc \
+	VIEWS_NETLIST=$(HANDOFF_DIR)/imola_cqs.v VIEWS_SPEF=$(HANDOFF_DIR)/imola_cqs.spef VIEWS_LIB=$(4) \
+	VIEWS_LIBS="$(if $(filter flat,$(1)),$(call check_libs,$(3)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(3)_nldm_220122.lib.gz)" \
+	VIEWS_DIR=$(5) $(VIEWS_STA) -no_init -threads $(CHECK_THREADS) -exit scripts/compare_views.tcl
+compare_verdict = VIEWS_KIND=verdict VIEWS_RUNS="$(1)" VIEWS_DIR=$(2) VIEWS_EXCEPTIONS=doc/integration.rst \
+	VIEWS_LIMIT=$(VIEWS_LIMIT) tclsh scripts/compare_views.tcl
+
+$(HANDOFF_COMPARE)/%.model.tsv: $(handoff_views) scripts/compare_views.tcl
+	@mkdir -p $(@D)
+	@$(call compare_views,model,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/imola_cqs_$(patsubst func_%,%,$*).lib,$(@D)) \
+	  > $(@D)/$*.model.log 2>&1; $(call check_verdict,$(@D)/$*.model.log)
+
+$(HANDOFF_COMPARE)/%.flat.tsv: $(handoff_views) scripts/compare_views.tcl
+	@mkdir -p $(@D)
+	@$(call compare_views,flat,$(call handoff_mode,$*),$(call handoff_corner,$*),,$(@D)) > $(@D)/$*.flat.log 2>&1; \
+	  $(call check_verdict,$(@D)/$*.flat.log)
+
+.PHONY: compare-views
+compare-views: $(foreach run,$(handoff_runs),$(HANDOFF_COMPARE)/$(run).model.tsv $(HANDOFF_COMPARE)/$(run).flat.tsv) doc/integration.rst
+	@$(call compare_verdict,$(handoff_runs),$(HANDOFF_COMPARE)) > $(HANDOFF_COMPARE)/verdict.log 2>&1; \
+	  $(call check_verdict,$(HANDOFF_COMPARE)/verdict.log)
+
 # the sign-off figures compared must come from a run on this layout's DEF
-check-views: $(handoff_views) $(flow_results)/6_final.def
+check-views: $(handoff_views) $(flow_results)/6_final.def compare-views
 	@python3 -c 'import hashlib, json, sys; \
 	  inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
 	  digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
@@ -261,10 +308,20 @@ check-views: $(handoff_views) $(flow_results)/6_final.def
 	  $(call check_verdict,$(HANDOFF_WORK)/views_$${corner}.log) || exit 1; \
 	done
 
-# the same reading must fail on an abstract with one west pin moved east
-check-views-case: $(handoff_views) $(flow_results)/6_final.def
+# the same reading must fail on an abstract with one west pin moved east, and
+# the comparison with the flat block on an SS model whose dsc_ready setup
+# reads 20 ps less
+check-views-case: $(handoff_views) $(flow_results)/6_final.def $(HANDOFF_COMPARE)/func_SS.flat.tsv
 	tclsh tests/cases/pin_wrong_side.tcl $(HANDOFF_DIR)/imola_cqs.lef cpl_valid $(HANDOFF_WORK)/cases/pin_wrong_side.lef
 	! $(call check_views,SS,$(HANDOFF_WORK)/cases/pin_wrong_side.lef,$(HANDOFF_WORK)/cases) \
 	  > $(HANDOFF_WORK)/cases/pin_wrong_side.log 2>&1
 	grep '^FAIL views_pin_sides 1 ' $(HANDOFF_WORK)/cases/pin_wrong_side.log
 	grep '^FAIL views_placed_sides 2 ' $(HANDOFF_WORK)/cases/pin_wrong_side.log
+	rm -rf $(HANDOFF_WORK)/cases/arc
+	tclsh tests/cases/model_arc_shift.tcl $(HANDOFF_DIR)/imola_cqs_SS.lib dsc_ready setup_rising -20 \
+	  $(HANDOFF_WORK)/cases/arc/imola_cqs_SS.lib
+	cp $(HANDOFF_COMPARE)/func_SS.flat.tsv $(HANDOFF_COMPARE)/func_SS.flat.sdc $(HANDOFF_WORK)/cases/arc/
+	$(call compare_views,model,func,SS,$(HANDOFF_WORK)/cases/arc/imola_cqs_SS.lib,$(HANDOFF_WORK)/cases/arc) \
+	  > $(HANDOFF_WORK)/cases/arc/func_SS.model.log 2>&1
+	! $(call compare_verdict,func_SS,$(HANDOFF_WORK)/cases/arc) > $(HANDOFF_WORK)/cases/model_arc_shift.log 2>&1
+	grep '^FAIL views_flat_func_descriptors_in_max_SS ' $(HANDOFF_WORK)/cases/model_arc_shift.log

@@ -362,8 +362,9 @@ proc run_checks { } {
   # budgets at the copies' ports
   # The model's checks count from its clock pin, and the timer adds the tree
   # inside only to a propagated clock. Each port delay therefore refers to its
-  # own copy's clock pin, with the block's mean arrival added to inputs and
-  # taken off outputs.
+  # own copy's clock pin, with the reference register's arrival (late on max
+  # paths, early on min paths, as sign-off takes it) added to inputs and taken
+  # off outputs.
   set text [string map { "\\\n" " " } [read_text $::env(VIEWS_SDC)]]
   set arrivals ""
   set commands {}
@@ -376,9 +377,9 @@ proc run_checks { } {
       continue
     }
     regexp {^(\S+)} $line -> word
-    if { [regexp {^set imola_cqs_clock_arrival \{(.*)\}$} $line -> arrivals] } {
+    if { [regexp {^set imola_cqs_reference_arrival \{(.*)\}$} $line -> arrivals] } {
       continue
-    } elseif { [regexp {^set imola_cqs_reference_arrival } $line] } {
+    } elseif { [regexp {^set imola_cqs_clock_arrival } $line] } {
       continue
     } elseif { $word eq "current_design" } {
       incr skipped
@@ -415,7 +416,8 @@ proc run_checks { } {
         if { ![dict exists $arrivals $clock $corner] } {
           stop "$::env(VIEWS_SDC) gives no $clock arrival at $corner"
         }
-        set arrival [dict get $arrivals $clock $corner]
+        lassign [dict get $arrivals $clock $corner] early late
+        set arrival [expr { [string trim $side] eq "-min" ? $early : $late }]
         set delay [expr { $command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival }]
         foreach copy { 0 1 } {
           $command $delay -clock $clock {*}[string trim $side] -add_delay \
@@ -439,7 +441,7 @@ proc run_checks { } {
     }
   }
   puts "NOTE [expr { [llength $commands] / 2 }] constraints applied to each copy, $skipped left to the model"
-  puts "NOTE core_clk arrival at $corner [dict get $arrivals core_clk $corner] ps, ahb_hclk [dict get $arrivals ahb_hclk $corner] ps"
+  puts "NOTE reference arrivals at $corner, early and late: core_clk [dict get $arrivals core_clk $corner] ps, ahb_hclk [dict get $arrivals ahb_hclk $corner] ps"
 
   # insertion delay that the model gives behind the port's driver
   with_output_to_variable report { report_clock_latency -include_internal_latency -clock [get_clocks core_clk] }
