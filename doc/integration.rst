@@ -160,11 +160,119 @@ Each port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The two clock domains are
 asynchronous and need no timing between them at the chip.
 
-A timing model has no registers to count from. At a model's port, a budget is
-applied against the clock at the block's own clock pin, with the mean arrival
-of that clock added to an input delay and taken off an output delay. The
-standalone SDCs give the mean arrival of both clocks at each corner in
+Sign-off does not count a budget from the chip's clock. Each port delay names
+one register of the block as its reference, the one whose clock arrival lies
+nearest the mean over all registers, and the timer takes that register's
+arrival with the block's 5% derates: the late arrival on every max path and the
+early arrival on every min path, for inputs and outputs alike. Counted from the
+clock at the block's clock pin, a budget *b* therefore means the following at
+the chip, where *L* and *E* are the late and early arrivals of the reference
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port delay
+     - counted from the clock at the block's clock pin
+   * - input, max
+     - *b* + *L*
+   * - input, min
+     - *E*
+   * - output, max
+     - *b* − *L*
+   * - output, min
+     - −\ *E*
+
+The arrivals were measured on the release layout from the clock pin, with the
+derates and without a driver. The standalone SDCs carry them as
+``imola_cqs_reference_arrival``, beside the mean arrival in
 ``imola_cqs_clock_arrival``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean (ps)
+     - early *E* (ps)
+     - late *L* (ps)
+   * - ``core_clk``
+     - SS
+     - 255.1
+     - 234.8
+     - 275.4
+   * - ``core_clk``
+     - TT
+     - 192.9
+     - 177.1
+     - 208.7
+   * - ``core_clk``
+     - FF
+     - 158.7
+     - 146.8
+     - 170.7
+   * - ``ahb_hclk``
+     - SS
+     - 43.5
+     - 39.7
+     - 47.3
+   * - ``ahb_hclk``
+     - TT
+     - 32.8
+     - 30.1
+     - 35.6
+   * - ``ahb_hclk``
+     - FF
+     - 27.0
+     - 24.8
+     - 29.1
+
+In functional mode the budgets come to these figures at the block's clock pin.
+The earliest input is *E* and the least output delay −\ *E* on every
+interface of a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget (ps)
+     - latest input, SS / TT / FF (ps)
+     - output max delay, SS / TT / FF (ps)
+   * - completions
+     - 620
+     - 895.4 / 828.7 / 790.7
+     - 344.6 / 411.3 / 449.3
+   * - SQ-head updates
+     - 530
+     - 805.4 / 738.7 / 700.7
+     - 254.6 / 321.3 / 359.3
+   * - credit returns
+     - 450
+     - 725.4 / 658.7 / 620.7
+     - 174.6 / 241.3 / 279.3
+   * - descriptors
+     - 420
+     - 695.4 / 628.7 / 590.7
+     - 144.6 / 211.3 / 249.3
+   * - AHB-Lite
+     - 1,100
+     - 1,147.3 / 1,135.6 / 1,129.1
+     - 1,052.7 / 1,064.4 / 1,070.9
+   * - tick
+     - 588
+     - 863.4 / 796.7 / 758.7
+     - none
+   * - core reset
+     - 200
+     - 475.4 / 408.7 / 370.7
+     - none
+
+The chip meets a budget when its own paths fit these figures, with its own
+clock arrival at the block's clock pin as the origin. Note that the late
+arrival on both ends of a max path is the timer's reading of a reference pin.
+It gives an output 40.6 ps more at SS than the early arrival would (*L* − *E*),
+and it is the figure that the block was signed off with. The same rule holds in
+scan shift with a budget of 5,000 ps.
 
 Power and bumps
 ---------------
@@ -245,23 +353,6 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views to ``build/handoff`` from the final layout.
-Each timing model is written in a session of its own corner, from the
-functional constraints without the inputs' driving cell, which would count into
-every arc. The block's 5% OCV derates and the SRAMs' own derates stay in, so
-the models' setup and hold arcs carry the block's on-chip variation. The chip
-derates the models' delay arcs as it derates its own cells, as for any cell.
-The models time the clock tree as built, so their clock-to-output and setup
-arcs contain the measured insertion delay. A reader must propagate the clock
-into a model for its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs to
-count.
-
-Read as the chip reads them (``make handoff``, runs/handoff.rst), the models
-agree with the block's sign-off within 17 ps at the stream and AHB outputs and
-within 2 ps at the AHB inputs. At the inputs of the ``core_clk`` domain they
-read up to 32 ps more setup slack and up to 24 ps more hold slack than sign-off
-at SS, and up to 29 and 18 ps more at FF. The block's own sign-off figures are
-the ones that hold, and the chip must keep that difference as margin at those
-inputs.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +366,12 @@ inputs.
    * - LEF abstract
      - ``imola_cqs.lef``
      - outline, pins and obstructions on the cut stack
-   * - Liberty timing models
+   * - Liberty timing models, functional
      - ``imola_cqs_SS.lib``, ``imola_cqs_TT.lib``, ``imola_cqs_FF.lib``
      - port timing in functional mode at each corner
+   * - Liberty timing models, scan shift
+     - ``imola_cqs_shift_SS.lib``, ``imola_cqs_shift_FF.lib``
+     - port timing in scan shift at the slow and fast corners
    * - netlist
      - ``imola_cqs.v``
      - routed gate-level netlist
@@ -291,13 +385,31 @@ inputs.
      - ``scripts/derive_platform.tcl`` in the repository
      - derives the M7 platform from the kit's LEF, routing and extraction set-up
 
-The SDCs are written by the timer from a session of the final layout with its
-parasitics at SS, after the block's own constraints have been read. They hold
-the clocks, case settings, exceptions, derates, drivers, loads and port delays
-of their mode and source no other file. Each port delay names the register
-whose clock arrival was nearest the mean at SS as its reference pin, so the
-delays follow the tree at every corner when the block is timed from its netlist.
-Times are in ps and loads in fF, and the driving cell names no library.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own corner and mode, from the
+block's constraints of that mode without the inputs' driving cell, which would
+count into every arc. The block's 5% OCV derates and the SRAMs' own derates
+stay in, so the models' setup and hold arcs carry the block's on-chip
+variation. The chip derates the models' delay arcs as it derates its own
+cells. The models time the clock tree as built, so their clock-to-output and
+setup arcs contain the measured insertion delay. A reader must propagate the
+clock into a model for its ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs to count.
+
+The model writer leaves out timing arcs that start at an output pin, such as
+CON to SN of the full adders on the credit and SQ-head paths. The same session
+therefore times every input's setup and hold with the whole timer, at zero
+transitions and without uncertainty, and raises any table whose first entry
+reads less by the difference. On the release layout this raised the setup
+tables of 10 to 20 credit-return inputs and 6 SQ-head inputs at each corner,
+by up to 16.7 ps at SS, 12.8 ps at TT and 10.1 ps at FF. No hold table was
+raised.
+
+The scan shift models are written the same way from the shift constraints.
+In them ``scan_en``, ``core_rst_n`` and ``ahb_hresetn`` are held at 1 and have
+no arcs.
 
 The chip reads these files in each mode:
 
@@ -309,9 +421,13 @@ The chip reads these files in each mode:
      - files
    * - with the models
      - functional
-     - ``imola_cqs.lef``, the model of the corner, and the clocks and port
-       budgets of ``imola_cqs_func.sdc`` applied at the block's ports with
-       ``imola_cqs_clock_arrival``
+     - ``imola_cqs.lef``, ``imola_cqs_SS.lib`` (``_TT``, ``_FF``), and the clocks
+       and port budgets of ``imola_cqs_func.sdc`` counted from the clock at the
+       block's pin with ``imola_cqs_reference_arrival`` (Port budgets)
+   * - with the models
+     - scan shift
+     - ``imola_cqs.lef``, ``imola_cqs_shift_SS.lib`` or ``imola_cqs_shift_FF.lib``,
+       and ``imola_cqs_shift.sdc`` applied in the same way
    * - flat, with the block's netlist
      - functional
      - ``imola_cqs.v``, ``imola_cqs.spef``, ``imola_cqs_func.sdc``
@@ -319,18 +435,115 @@ The chip reads these files in each mode:
      - scan shift
      - ``imola_cqs.v``, ``imola_cqs.spef``, ``imola_cqs_shift.sdc``
 
-The models hold functional timing only, so scan shift is timed from the
-netlist.
+There is no TT model of scan shift, since shift runs at 100 MHz and its
+figures at SS and FF bound it.
 
-``make handoff`` then reads the views once as the chip will
-(``scripts/check_views.tcl``). It places two copies in a top netlist, the second
-mirrored east of the first, and fails if a signal pin of the abstract or of
-either copy lies off its side, if a shape lies above M7, or if the abstract
-differs in size from the die. The sides are read from the tables of this
-document (Clocks and resets, Port budgets) and of the Interface document
-(Streams), and a pin that they give no side, or two, fails too. It then
-times both copies' ports with the SS and FF models under the functional
-budgets and lists the slack of each interface beside sign-off's figure.
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDCs are written by the timer from a session of the final layout with its
+parasitics at SS, after the block's own constraints have been read. They hold
+the clocks, case settings, exceptions, derates, drivers, loads and port delays
+of their mode and source no other file. Each port delay names the register
+whose clock arrival was nearest the mean at SS as its reference pin, so the
+delays follow the tree at every corner when the block is timed from its netlist.
+Times are in ps and loads in fF, and the driving cell names no library.
+
+Flat timing at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A flat run reads ``imola_cqs.spef`` once for each copy with ``read_spef -path``.
+The port nets then keep the top's names, and OpenSTA looks for their parasitics
+under those names, so it times them as bare pins. On ``tick_1us``, whose net
+holds 15.7 fF, the flat block then read 58 ps more setup slack and 47 ps less
+hold slack at SS. The port nets must therefore be read
+again under the top's names, as ``scripts/compare_views.tcl`` writes them.
+
+In scan shift OpenSTA passes no rising edge through a clock gate whose test
+enable is held at 1, and leaves the registers behind the 82 clock gates
+untimed (the descriptor outputs among them). A flat shift run must hold
+``scan_en`` at 1 on the scan flops' enables only, as the comparison does.
+
+Models against the flat block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times a top of two copies, the second mirrored, twice with the
+same top constraints: once with the models and once flat, with the block's
+netlist and SPEF. The clocks are created at the copies' clock pins, each input
+is driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF, the
+chip's 5% derates apply, and the port budgets count from the top's clock as in
+Port budgets. It runs functional mode at SS, TT and FF and scan shift at SS and
+FF, one corner a session. For each copy, interface, direction and check, the
+model's worst slack must lie within 5 ps of the flat block's, unless the table
+below gives a wider bound. The results are in runs/handoff.rst.
+
+A Liberty model cannot carry the cases in this table. The bound is the largest
+difference measured on the release layout, rounded up to the next ps, and a
+positive difference means that the model reads more slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - interface
+     - direction
+     - check
+     - bound (ps)
+     - reason
+   * - func
+     - SS
+     - tick
+     - in
+     - setup
+     - 6
+     - ``tick_1us`` has the longest input net of the block (15.7 fF). A
+       Liberty pin is a lumped load, so the driver sees 16 fF without the
+       wire's resistance and the net's delay sits in the arcs for an ideal
+       ramp. The model reads 5.2 ps less slack.
+   * - func
+     - TT
+     - tick
+     - in
+     - setup
+     - 6
+     - as above, 5.8 ps less
+   * - func
+     - TT
+     - tick
+     - in
+     - hold
+     - 6
+     - as above, 5.3 ps more. At SS and FF the hold differs by 4.7 and 4.3 ps.
+   * - func
+     - FF
+     - core_reset
+     - in
+     - setup
+     - 8
+     - The model writer's timer times the inputs of one gate that carry one
+       signal as switching together. ``core_rst_n`` reaches the
+       ``OA331x1_ASAP7_75t_L`` ahead of ``u_ingress.ready`` on several inputs,
+       which that timer counts 7.7 ps slower than OpenSTA. The model reads
+       7.7 ps less slack.
+   * - shift
+     - SS
+     - ahb
+     - out
+     - setup
+     - 8
+     - the same, on the gates ahead of ``ahb_hresp``. The model reads 7.9 ps less
+       slack.
+
+The same run reads the abstract as the chip will (``scripts/check_views.tcl``).
+It fails if a signal pin of the abstract or of either copy lies off its side,
+if a shape lies above M7, or if the abstract differs in size from the die. The
+sides are read from the tables of this document (Clocks and resets, Port
+budgets) and of the Interface document (Streams), and a pin that they give no
+side, or two, fails too. It then lists the slack of each interface with the SS
+and FF models beside sign-off's figure. Sign-off reads its own extraction of
+the layout, so these figures differ from the models' by up to 8 ps more than
+the comparison with the flat block does.
 
 Cut platform
 ------------
