@@ -442,11 +442,6 @@ proc run { } {
   close $channel
 
   # one corner only
-  if { [info exists ::env(VIEWS_LEFS)] } {
-    foreach lef $::env(VIEWS_LEFS) {
-      read_lef $lef
-    }
-  }
   foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
   }
@@ -456,16 +451,14 @@ proc run { } {
     read_verilog $::env(VIEWS_NETLIST)
   }
   read_verilog $stem.top.v
-  if { [info exists ::env(VIEWS_HIER)] } { link_design -hier nic_pair } else { link_design nic_pair }
+  link_design nic_pair
   if { $kind eq "flat" } {
     foreach copy { 0 1 } {
       read_spef -path u_cqs$copy $::env(VIEWS_SPEF)
     }
-    if { ![info exists ::env(VIEWS_HIER)] } {
     set count [write_port_spef $::env(VIEWS_SPEF) $stem.ports.spef]
     read_spef $stem.ports.spef
     puts "NOTE $count port nets of each copy annotated at the top"
-    }
   }
   read_sdc $stem.$kind.sdc
   if { $kind eq "flat" } {
@@ -495,7 +488,7 @@ proc run { } {
     set_false_path -from $scan_enables
     puts "NOTE shift: scan_en held at [llength $enables] scan flop enables, $gates clock gates left free"
   }
-  puts "NOTE $kind $mode $corner: [llength [get_cells -hierarchical *]] cells, [llength $block] block derates"
+  puts "NOTE $kind $mode $corner: [llength [get_cells -hierarchical *]] cells"
 
   # worst path of each copy, interface, direction and check
   close [open $stem.$kind.paths w]
