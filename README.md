@@ -16,6 +16,30 @@ The specification, interface, verification plan and integration notes are in
 `doc/` (reStructuredText, start at `doc/index.rst`). Run records are in `runs/`,
 with one table of all runs in `runs/runs.rst`.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit RELEASE_COMMIT. It changes the hand-off views, the
+notes and the records, and keeps the layout of release 1.0: the 850 MHz level
+rebuilds the same final DEF (sha256 59c7cc55...). What changed:
+
+- Each timing model (SS, TT, FF) is timed against the flat block, netlist and
+  SPEF of the same layout, in a top of two copies under one set of top
+  constraints. Every interface, direction and check is within 5 ps of the flat
+  block, or within the bound of an exception stated in the Integration notes
+  (section Models against the flat block). The model writer's missing arcs
+  from output pins had left the credit and SQ-head inputs up to 16.7 ps
+  optimistic, and the models are now raised to the block's own checks.
+- Scan shift has timing models at SS and FF, read in the same top.
+- The Integration notes say how sign-off refers the port budgets (the
+  reference register's derated arrival) with the figures per interface, and
+  which view the chip reads in which mode. The `core_rst_n` and descriptor
+  hold gaps of release 1.0's reading are traced in runs/handoff.rst.
+- DRC_COVERAGE
+- The placed size is stated in sign-off's terms beside the plan's corrected
+  figure (runs/sizing.rst).
+
+RELEASE_RUN
+
 ## Release 1.0
 
 Release 1.0 is commit 79a4dce. `make signoff SIGNOFF_ARGS=--release` on a
@@ -23,11 +47,7 @@ fresh clone of that commit, with an empty `HOME` and an empty build folder,
 rebuilt the block from synthesis to GDS and gave **SIGNOFF PASS** with the
 release bars: 28 checks passed, the recorded figures compared (19 of 19), both
 modes at SS, TT and FF, and every project check passed on the same layout
-(runs/release.rst). `make handoff` in the same clone wrote the views and read
-them back (runs/handoff.rst). Nothing is listed as open in `signoff/`. The
-commit is tagged `v1.0`. Later commits change documents, run records and a
-test target of CI only, and a `--record` run of a fresh clone of 4412415 gave
-SIGNOFF PASS with the same figures.
+(runs/release.rst). No tag marks it in the repository; the commit names it.
 
 What was run and what was not:
 
@@ -36,27 +56,26 @@ What was run and what was not:
   project's checkout), faults, frozen database, rebuilt views, antenna rules
   (none in the kit) and hierarchy levels (the block is flat).
 - LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
-- The DRC deck runs on a draw of 71 of the die's 352 windows. Twenty draws on the
-  release layout checked 253 windows with no judged marker
-  (runs/drc_windows.rst). The other 99 windows are not checked.
 - Setup at the SRAM pins, power and static IR drop rest on the SRAMs'
   typical-only views and the macro power of the Specification, so they are
   estimates.
 - The static drop is judged with the bump plan of the Integration notes,
   section Power and bumps, and holds for that plan only.
-- No chip-level layout has used the hand-off views. Read back as the chip reads
-  them, the timing models show up to 32 ps more slack than sign-off at the
-  inputs of the `core_clk` domain (runs/handoff.rst), and the chip must keep
-  that margin there.
+- No chip-level layout has used the hand-off views. They were compared with
+  the flat block in a top of two copies without a clock tree of its own
+  (runs/handoff.rst).
 
 Still open:
 
-- The design places at 40,923 cells against the plan's about 50,000.
-  `CTX_BANKS` is at its largest setting (8), and no logic is added to reach the
-  size (runs/sizing.rst).
+- Sign-off counts 40,923 placed cells (every standard cell but taps, fill and
+  decap). With 4,876 tap cells and the 18 macros the layout holds 45,817
+  instances, against the plan's corrected figure of about 45,000
+  (runs/sizing.rst).
 - Eight mutants survive, five of them argued to change nothing at the ports and
   three timing only (doc/verification.rst, section Mutants). Control logic
   stands at 75%, one mutant above its 70% bar.
+- The stream inputs read 6 to 12 ps more setup slack in the models than at
+  sign-off and the scan outputs 14 ps less; neither is traced path by path.
 
 ## Targets and results
 
@@ -83,7 +102,7 @@ rests on the SRAMs' typical-only views.
 | the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`) | bench |
 | die area (outline goal) | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | sign-off |
 | die aspect, starting utilization | 1.4:1, 52% | 1.399; 51.65% at the floorplan (CI floorplan check, commit c94170e), 54.2% final | own |
-| placed instances | about 50,000 | 40,923 cells (no fill, decap or tap) | sign-off |
+| placed instances | about 45,000 with taps and macros | 40,923 placed cells as sign-off counts them; 45,817 with taps and macros | sign-off, DEF |
 | coverage | 90% of lines and branches | 99.8% and 99.0% | sign-off |
 | mutants caught | 85%, 70% in control logic | 90%, 75% | sign-off |
 | scan shift through every chain | no mismatch | 0 over 16 chains | own |
@@ -97,8 +116,8 @@ rests on the SRAMs' typical-only views.
 |---|---|
 | `make ci` | the test command: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
 | `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
-| `make final` | synthesis to GDS only (`build/flow/results/asap7/imola_cqs/base/6_final.gds`) |
-| `make handoff` | the views for the chip in `build/handoff` (see the Integration notes), then their reading by two copies in a top netlist, which needs the sign-off timing of the same layout |
+| `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default or `imola_cqs_1ghz`) |
+| `make handoff` | the views for the chip in `build/imola_cqs/handoff` (see the Integration notes), each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
 | `make drc-draws` | sign-off's DRC check alone over ten draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked (needs the klayout Python module, `PYTHON_EXE`) |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
