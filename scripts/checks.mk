@@ -173,15 +173,32 @@ own-checks-selftest:
 
 # DRC windows
 # sign-off's deck runs on a draw of windows; each seed draws others, and the
-# count adds up the distinct windows over all draws of one GDS
-DRC_SEEDS ?= default 2 3 4 5 6 7 8 9 10
+# count adds up the distinct windows over all draws of one layout
+DRC_SEEDS ?= default $(shell seq 2 20)
+DRC_JOBS ?= 4
 DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_CASES ?= $(CHECK_DIR)/drc_cases
+DRC_TABLE ?= $(BUILD)/signoff/drc_windows.txt
+drc_count = $(DRC_PYTHON) scripts/drc_windows.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
 
+# A draw whose folder holds a report is not run again. The count refuses a
+# draw of another DEF, so the folders must be removed after a new layout.
 .PHONY: drc-draws
 drc-draws:
 	@for seed in $(DRC_SEEDS); do \
+	  [ -f $(BUILD)/signoff/drc_$$seed/report.json ] && continue; \
 	  if [ $$seed = default ]; then draw=""; else draw="--seed $$seed"; fi; \
-	  signoff run signoff/$(TOP).toml --only drc $$draw --out $(BUILD)/signoff/drc_$$seed \
+	  signoff run signoff/$(TOP).toml --only drc $$draw --out $(BUILD)/signoff/drc_$$seed -j $(DRC_JOBS) \
 	    > $(BUILD)/signoff/drc_$$seed.log 2>&1 || { tail -3 $(BUILD)/signoff/drc_$$seed.log; exit 1; }; \
 	done
-	$(DRC_PYTHON) scripts/drc_windows.py $(addprefix $(BUILD)/signoff/drc_,$(DRC_SEEDS))
+	@mkdir -p $(DRC_CASES)
+	@$(DRC_PYTHON) tests/cases/bad_draws.py $(BUILD)/signoff/drc_$(firstword $(DRC_SEEDS)) $(DRC_CASES)
+	@while read -r case expected; do \
+	  log=$(DRC_CASES)/$$case.log; \
+	  if $(drc_count) $(DRC_CASES)/$$case > $$log 2>&1; then \
+	    echo "not caught: drc_windows passed on $$case"; exit 1; \
+	  fi; \
+	  grep -qE "^$$expected" $$log || { echo "not caught: drc_windows on $$case lacks '$$expected'"; exit 1; }; \
+	  echo "caught: $$case: $$(tail -1 $$log)"; \
+	done < tests/cases/drc_windows.expected
+	$(drc_count) --table $(DRC_TABLE) $(addprefix $(BUILD)/signoff/drc_,$(DRC_SEEDS))
