@@ -260,9 +260,17 @@ def main():
         kinds[held[window]["kind"]][1] += window in times
     for kind, (count, checked) in sorted(kinds.items()):
         print(f"FIGURE kind {kind} windows {count} checked {checked}")
+    groups = defaultdict(list)
     for window in grid.windows():
-        if window not in times:
-            print(f"NOTE undrawn {describe(grid, window, held[window], 0)}")
+        if window in times:
+            continue
+        macros = sorted(held[window]["macros"], key=lambda macro: -macro[1])
+        name = f"c{window[0]:02d}r{window[1]:02d}"
+        if held[window]["logic"]:
+            name += f"({held[window]['logic']})"
+        groups[(held[window]["kind"], macros[0][0] if macros else "")].append(name)
+    for (kind, macro), names in sorted(groups.items()):
+        print(f"NOTE undrawn {kind} {macro}{' ' if macro else ''}{len(names)}: {' '.join(names)}")
     if arguments.table:
         lines = [describe(grid, window, held[window], times[window]) for window in grid.windows()]
         Path(arguments.table).write_text("\n".join(lines) + "\n")
