@@ -174,7 +174,7 @@ own-checks-selftest:
 # DRC windows
 # sign-off's deck runs on a draw of windows; each seed draws others, and the
 # count adds up the distinct windows over all draws of one layout
-DRC_SEEDS ?= default $(shell seq 2 20)
+DRC_SEEDS ?= default $(shell seq 2 41)
 DRC_JOBS ?= 4
 DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_CASES ?= $(CHECK_DIR)/drc_cases
