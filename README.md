@@ -18,7 +18,7 @@ with one table of all runs in `runs/runs.rst`.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit RELEASE_COMMIT. It changes the hand-off views, the
+Release 1.0.1 changes the hand-off views, the
 notes and the records, and keeps the layout of release 1.0: the 850 MHz level
 rebuilds the same final DEF (sha256 59c7cc55...). What changed:
 
@@ -34,11 +34,19 @@ rebuilds the same final DEF (sha256 59c7cc55...). What changed:
   reference register's derated arrival) with the figures per interface, and
   which view the chip reads in which mode. The `core_rst_n` and descriptor
   hold gaps of release 1.0's reading are traced in runs/handoff.rst.
-- DRC_COVERAGE
+- DRC coverage: 41 draws of the drc check alone on the release layout checked
+  278 of the die's 352 windows, with no marker in a rule that stock blocks
+  keep. The 74 windows never drawn are listed by what they hold in
+  runs/drc_windows.rst: 47 lie wholly over macros (black boxes in the GDS), 11
+  on macro edges, 5 hold standard cells and 11 only the grid, taps, decaps and
+  fill. The draws were stopped by time, four draws in a row having added
+  nothing, not by a run of five.
 - The placed size is stated in sign-off's terms beside the plan's corrected
   figure (runs/sizing.rst).
 
-RELEASE_RUN
+The second sign-off level, `imola_cqs_1ghz`, is built beside the 850 MHz level
+from the same scripts (Specification, section Speed grades) and is not part of
+this release.
 
 ## Release 1.0
 
@@ -76,6 +84,7 @@ Still open:
   stands at 75%, one mutant above its 70% bar.
 - The stream inputs read 6 to 12 ps more setup slack in the models than at
   sign-off and the scan outputs 14 ps less; neither is traced path by path.
+- 74 of the 352 DRC windows have not been drawn on the release layout.
 
 ## Targets and results
 
@@ -96,7 +105,7 @@ rests on the SRAMs' typical-only views.
 | static IR drop per rail, SS | 3% | VDD 2.45%, VSS 2.57% (estimate, with the bump plan of the Integration notes) | sign-off |
 | grid tracks | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | own |
 | shapes above M7 | none | none | sign-off |
-| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (253 of 352 over twenty draws); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows (278 of 352 over 41 draws, runs/drc_windows.rst); LVS passed (the kit has no LVS deck, so sign-off traces the GDS to the cell pins) | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | bench |
 | the same under SQ-head updates in every cycle | 17 cycles | 14 (`+test=sq_head`) | bench |
@@ -114,11 +123,11 @@ rests on the SRAMs' typical-only views.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout. `.ci/run` calls it. |
-| `make signoff` | synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
+| `make ci` | the test command, for both levels: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout; the function checks run at 850 MHz only. `.ci/run` calls it. |
+| `make signoff` | for each level, synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default or `imola_cqs_1ghz`) |
 | `make handoff` | the views for the chip in `build/imola_cqs/handoff` (see the Integration notes), each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
-| `make drc-draws` | sign-off's DRC check alone over ten draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked (needs the klayout Python module, `PYTHON_EXE`) |
+| `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold (needs the klayout Python module, `PYTHON_EXE`) |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
 | `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
