@@ -82,6 +82,17 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # change moved it).
 export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 10
+# At 1 GHz sign-off read hold 10 to 20 ps under the flow's estimate and
+# missed by 1 to 2 ps at FF: on input ports (scan_in and cpl_data to their
+# first registers), as the flow and sign-off pick different reference
+# registers for the port budgets, and on a few scan paths between units. That
+# grade repairs hold to 20 ps, and the inputs against minimum delays 10 ps
+# earlier than the constraints give. The 850 MHz grade keeps +8.6 ps as
+# released.
+ifeq ($(LEVEL),imola_cqs_1ghz)
+export HOLD_SLACK_MARGIN = 20
+export PORT_HOLD_MARGIN = 10
+endif
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

@@ -33,10 +33,11 @@ EARLY_LAYOUT = $(flow_results)/3_place.def
 # settings by stage
 # each section of config.mk has a stamp that changes only with its text, so
 # a placement setting restarts the flow at placement, and the inputs named
-# above have a stamp of their own
+# above have a stamp of their own. A section starts at a comment of one
+# lower-case word; other comments belong to the section they stand in.
 $(flow_objects)/%.settings: $(flow_config)
 	@mkdir -p $(@D)
-	@awk '/^# /{section=$$2} section=="$*"' $< > $@.new
+	@awk '/^# [a-z]+$$/{section=$$2} section=="$*"' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(flow_objects)/inputs.settings: FORCE
