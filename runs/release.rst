@@ -121,9 +121,37 @@ release run.
 Not run or open
 ---------------
 
-- The DRC deck checked 71 windows in the release run, and 253 of the
-  352 windows over twenty draws of the same layout (drc_windows.rst).
+- The DRC deck checked 71 windows in the release run, and 278 of the
+  352 windows over 41 draws of the same layout (drc_windows.rst).
 - Setup at the SRAM pins, power and static drop rest on the SRAMs' typical-only
   views and on the macro power of the Specification. They are estimates.
 - The static drop holds for the bump plan of the Integration notes only.
 - LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 29a71b4. It changes the hand-off views, the notes and
+the records, not the layout. On a fresh clone of that commit with an empty
+``HOME`` and an empty build folder, outside the project's folder, one command
+ran in 20 min 3 s::
+
+    make final FLOW_THREADS=8 \
+      && signoff run signoff/imola_cqs.toml --only timing -j 8 --out build/imola_cqs/signoff/imola_cqs \
+      && make handoff
+
+The final DEF has sha256 59c7cc55..., the file that release 1.0 signed off.
+Sign-off's timing group passed on it (8 of 8 checks), and ``make handoff``
+wrote the views, compared each model with the flat block in the two-copy top
+(functional at SS, TT and FF, shift at SS and FF: 136 comparisons passed, five
+of them within the bound of a stated exception), read the views against the
+sign-off figures at SS and FF, and caught both bad inputs (a west pin moved
+east, a model check table moved by 20 ps)::
+
+    compare_views 5 runs: PASS
+    check_views SS imola_cqs.lef: PASS
+    check_views FF imola_cqs.lef: PASS
+    FAIL views_flat_func_descriptors_in_max_SS model 353.1 flat 336.2 difference +16.9 within 5.0
+
+The whole sign-off command was not run again for 1.0.1, since the layout and
+the constraints that it judges are those of release 1.0.

@@ -18,7 +18,7 @@ with one table of all runs in `runs/runs.rst`.
 
 ## Release 1.0.1
 
-Release 1.0.1 changes the hand-off views, the
+Release 1.0.1 is commit 29a71b4. It changes the hand-off views, the
 notes and the records, and keeps the layout of release 1.0: the 850 MHz level
 rebuilds the same final DEF (sha256 59c7cc55...). What changed:
 
@@ -43,6 +43,13 @@ rebuilds the same final DEF (sha256 59c7cc55...). What changed:
   nothing, not by a run of five.
 - The placed size is stated in sign-off's terms beside the plan's corrected
   figure (runs/sizing.rst).
+
+On a fresh clone of 29a71b4 with an empty `HOME` and an empty build folder,
+`make final`, sign-off's timing group and `make handoff` rebuilt the release
+1.0 layout (same final DEF), and every comparison and reading of the views
+passed, with both bad-input cases caught (runs/release.rst, section Release
+1.0.1). The whole sign-off command was not run again, since the layout is
+release 1.0's.
 
 The second sign-off level, `imola_cqs_1ghz`, is built beside the 850 MHz level
 from the same scripts (Specification, section Speed grades) and is not part of
