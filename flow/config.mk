@@ -89,9 +89,15 @@ export HOLD_SLACK_MARGIN = 10
 # grade repairs hold to 20 ps, and the inputs against minimum delays 10 ps
 # earlier than the constraints give. The 850 MHz grade keeps +8.6 ps as
 # released.
+# With those repairs the context and status macros of banks 2 and 3 were
+# clocked at 288 ps against 253 to 265 ps at the scheduler flops (SS), 35.6 ps
+# apart where the plan allows 30. A BUFx6f leaf buffer at each macro clock pin
+# gave 23.9 ps; BUFx8 gave 34.6, as the tree builder then grouped the sinks
+# otherwise.
 ifeq ($(LEVEL),imola_cqs_1ghz)
 export HOLD_SLACK_MARGIN = 20
 export PORT_HOLD_MARGIN = 10
+export CTS_MACRO_CELL = BUFx6f_ASAP7_75t_L
 endif
 
 # route
