@@ -83,20 +83,13 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 10
 # At 1 GHz sign-off read hold 10 to 20 ps under the flow's estimate and
-# missed by 1 to 2 ps at FF: on input ports (scan_in and cpl_data to their
-# first registers), as the flow and sign-off pick different reference
-# registers for the port budgets, and on a few scan paths between units. That
-# grade repairs hold to 20 ps, and the inputs against minimum delays 10 ps
-# earlier than the constraints give. The 850 MHz grade keeps +8.6 ps as
-# released.
-# With those repairs the context and status macros of banks 2 and 3 were
-# clocked at 288 ps against 253 to 265 ps at the scheduler flops (SS), 35.6 ps
-# apart where the plan allows 30. A BUFx6f leaf buffer at each macro clock pin
-# gave 23.9 ps; BUFx8 gave 34.6, as the tree builder then grouped the sinks
-# otherwise.
+# missed by 1 to 2 ps at FF, on input ports (scan_in and cpl_data to their
+# first registers) and on a scan path between units, so that grade repairs
+# hold to 20 ps. Its macro clock pins take BUFx6f leaf buffers: with BUFx4 the
+# macros of banks 2 and 3 were clocked 35.6 ps from the scheduler flops (SS),
+# where the plan allows 30. The 850 MHz grade keeps its release settings.
 ifeq ($(LEVEL),imola_cqs_1ghz)
 export HOLD_SLACK_MARGIN = 20
-export PORT_HOLD_MARGIN = 10
 export CTS_MACRO_CELL = BUFx6f_ASAP7_75t_L
 endif
 

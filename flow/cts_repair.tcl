@@ -58,26 +58,6 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
-# port hold margin
-# the flow and sign-off pick the reference register of the port budgets each
-# under its own parasitics, so an input's hold path can read tens of ps apart.
-# Where a margin is set, repair sees every input's minimum delay that much
-# earlier. The later stages keep it through the constraints written here.
-if { [info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) > 0 } {
-  set early [expr { -$::env(PORT_HOLD_MARGIN) }]
-  set ahb_ports [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*] scan_in[15]}]
-  set core_ports {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if { $name in { core_clk ahb_hclk scan_en scan_in[15] } || [string match ahb_* $name] } {
-      continue
-    }
-    lappend core_ports $port
-  }
-  set_input_delay {*}$core -min $early $core_ports
-  set_input_delay {*}$ahb -min $early $ahb_ports
-  utl::info FLW 215 "[expr { [llength $core_ports] + [llength $ahb_ports] }] inputs repaired for hold against minimum delays $early ps"
-}
 estimate_parasitics -placement
 # tap balance
 # the tree builder balances each tap's tree alone, so a tap with fewer or
