@@ -19,7 +19,7 @@ Clocks and resets
      - requirement
    * - ``core_clk``
      - south, mid-edge
-     - 850 MHz, 100 MHz in scan shift
+     - 850 MHz (1 GHz in the 1 GHz grade, see Speed grades), 100 MHz in scan shift
    * - ``ahb_hclk``
      - north
      - 400 MHz fabric clock, asynchronous to ``core_clk``, 100 MHz in scan shift
@@ -31,7 +31,7 @@ Clocks and resets
      - from the chip's reset controller, synchronous to ``ahb_hclk``
    * - ``tick_1us``
      - north
-     - one-cycle pulse synchronous to ``core_clk``, once a microsecond (every 850 cycles)
+     - one-cycle pulse synchronous to ``core_clk``, once a microsecond (every 850 cycles, 1,000 at 1 GHz)
 
 The block's core clock insertion delay is at most 350 ps with at most 80 ps of
 skew, so that it balances with its neighbours on the same clock root. The
@@ -39,7 +39,8 @@ measured insertion delay comes with the timing model.
 
 The table gives the insertion delay of ``core_clk`` as the block's clock check
 (``make check-clock``) measured it on the layout of the release-bar sign-off run
-(commit 79a4dce). Insertion counts from the input of the ``BUFx4_ASAP7_75t_R``
+of release 1.0 (commit 79a4dce). Section Speed grades gives both grades'
+figures on the layouts of release 1.1. Insertion counts from the input of the ``BUFx4_ASAP7_75t_R``
 that drives the clock port to each register and SRAM clock pin, without OCV
 derates, and skew is the spread between the earliest and the latest of these
 pins. The mean arrival is the mean over the registers, counted from the block's
@@ -348,6 +349,77 @@ Scan
 The block has two modes, functional (``func``) and scan shift (``shift``).
 All flops are scan flops, and each chain holds at most 600 flops within one
 clock domain.
+
+Speed grades
+------------
+
+The block comes in two speed grades, which are the same design with the same
+outline, pins and grid, so that the chip floorplan takes either. Each grade has
+its own views, built by ``make LEVEL=imola_cqs handoff`` and
+``make LEVEL=imola_cqs_1ghz handoff`` into ``build/LEVEL/handoff``, and
+``make handoff-grades`` builds both and checks that the two abstracts are alike
+in size, pins and supply shapes. The port budgets, ``ahb_hclk``, scan shift and
+the ``core_rst_n`` budget of 200 ps are the same in both. At 1 GHz ``tick_1us``
+comes every 1,000 cycles and its input budget is 500 ps.
+
+The clock figures are those of the project's clock check, counted as in the
+table of Clocks and resets, on the layouts of the whole runs of c70b3af
+(850 MHz) and 800fe48 (1 GHz), which later commits rebuild unchanged. The
+1 GHz grade has more skew (the tree differs with its macro leaf buffers and
+hold repair) but stays inside the 350 ps and 80 ps of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - corner
+     - insertion, min (ps)
+     - insertion, max (ps)
+     - skew (ps)
+     - bank macros to scheduler (ps)
+   * - ``imola_cqs``
+     - 850 MHz
+     - SS
+     - 248.4
+     - 286.1
+     - 37.7
+     - 24.2
+   * - 
+     - 
+     - TT
+     - 185.9
+     - 216.4
+     - 30.6
+     - 21.6
+   * - 
+     - 
+     - FF
+     - 147.8
+     - 180.1
+     - 32.4
+     - 22.3
+   * - ``imola_cqs_1ghz``
+     - 1 GHz
+     - SS
+     - 250.3
+     - 312.3
+     - 61.9
+     - 23.2
+   * - 
+     - 
+     - TT
+     - 185.0
+     - 237.3
+     - 52.3
+     - 18.5
+   * - 
+     - 
+     - FF
+     - 148.6
+     - 196.8
+     - 48.2
+     - 18.6
 
 Hand-off views
 --------------

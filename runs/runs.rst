@@ -131,6 +131,76 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,156 (sign-off cell area)
      - release.rst
+   * - views compared with the flat block, fresh clone, empty HOME (release 1.0.1)
+     - 29a71b4
+     - sign-off timing group, make handoff, PASS
+     - +79.9 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - not read
+     - not run
+     - 6,156 (sign-off cell area)
+     - release.rst, handoff.rst
+   * - 1 GHz trial with the release scripts, routed
+     - efa3f95
+     - sign-off timing group, PASS
+     - +35.2 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not read
+     - not run
+     - not read
+     - grade_1ghz.rst
+   * - 1 GHz on the 850 MHz core, routed
+     - fc4adc2
+     - sign-off timing and power,ir; IR fails
+     - +31.9 (sign-off)
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - grade_1ghz.rst
+   * - V5 rows in the via stacks, both levels, whole sign-off with --record
+     - c70b3af
+     - 850 MHz PASS; 1 GHz fails hold
+     - +84.4 / +34.5 (sign-off)
+     - 0 / 0
+     - +8.6 / -2.2 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,120 (850 MHz, sign-off cell area)
+     - grade_1ghz.rst
+   * - 1 GHz, hold to 20 ps, inputs 10 ps earlier, whole sign-off
+     - b404fda
+     - sign-off PASS; own clock check fails (bank to scheduler 35.6 ps)
+     - +34.5 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,330 (sign-off cell area)
+     - grade_1ghz.rst
+   * - 1 GHz, BUFx6f macro leaf buffers, whole sign-off
+     - 9e93e46
+     - sign-off fails setup
+     - -1.0 (sign-off)
+     - -2.5
+     - not read
+     - not read
+     - not read
+     - not read
+     - grade_1ghz.rst
+   * - 1 GHz, hold to 20 ps, BUFx6f leaf buffers, whole sign-off with --record
+     - 800fe48
+     - sign-off PASS, every own check passing
+     - +12.3 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,317 (sign-off cell area)
+     - grade_1ghz.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
