@@ -550,8 +550,8 @@ model's worst slack must lie within 5 ps of the flat block's, unless the table
 below gives a wider bound. The results are in runs/handoff.rst.
 
 A Liberty model cannot carry the cases in this table. The bound is the largest
-difference measured on the release layout, rounded up to the next ps, and a
-positive difference means that the model reads more slack.
+difference measured on the layouts of release 1.0 and 1.1, rounded up to the
+next ps, and a positive difference means that the model reads more slack.
 
 .. list-table::
    :header-rows: 1
@@ -588,16 +588,25 @@ positive difference means that the model reads more slack.
      - 6
      - as above, 5.3 ps more. At SS and FF the hold differs by 4.7 and 4.3 ps.
    * - func
+     - TT
+     - core_reset
+     - in
+     - setup
+     - 13
+     - The model writer's timer times the inputs of one gate that carry one
+       signal as switching together. ``core_rst_n`` reaches the
+       ``OA331x1_ASAP7_75t_L`` ahead of ``u_ingress.ready`` on several inputs,
+       which that timer counts slower than OpenSTA. The model reads 12.2 ps
+       less slack on the 850 MHz layout of release 1.1, within 5 ps on that
+       of release 1.0.
+   * - func
      - FF
      - core_reset
      - in
      - setup
-     - 8
-     - The model writer's timer times the inputs of one gate that carry one
-       signal as switching together. ``core_rst_n`` reaches the
-       ``OA331x1_ASAP7_75t_L`` ahead of ``u_ingress.ready`` on several inputs,
-       which that timer counts 7.7 ps slower than OpenSTA. The model reads
-       7.7 ps less slack.
+     - 11
+     - the same, 7.7 ps less on the layout of release 1.0 and 10.1 ps less on
+       the 850 MHz layout of release 1.1
    * - shift
      - SS
      - ahb
