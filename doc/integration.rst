@@ -358,7 +358,10 @@ outline, pins and grid, so that the chip floorplan takes either. Each grade has
 its own views, built by ``make LEVEL=imola_cqs handoff`` and
 ``make LEVEL=imola_cqs_1ghz handoff`` into ``build/LEVEL/handoff``, and
 ``make handoff-grades`` builds both and checks that the two abstracts are alike
-in size, pins and supply shapes. The port budgets, ``ahb_hclk``, scan shift and
+in size, pins and supply shapes. At present they are not: the 1 GHz grade's pin
+placer put 267 of the 554 pins at other positions within the same sides, so
+the chip cannot yet take either grade unchanged, and only the 850 MHz views are
+for integration. The port budgets, ``ahb_hclk``, scan shift and
 the ``core_rst_n`` budget of 200 ps are the same in both. At 1 GHz ``tick_1us``
 comes every 1,000 cycles and its input budget is 500 ps.
 

@@ -155,3 +155,99 @@ east, a model check table moved by 20 ps)::
 
 The whole sign-off command was not run again for 1.0.1, since the layout and
 the constraints that it judges are those of release 1.0.
+
+Release 1.1 candidate
+---------------------
+
+Release 1.1 is not made. Its candidate, commit 9503e5e, holds the 1 GHz grade as the sign-off level
+``imola_cqs_1ghz`` beside ``imola_cqs``, one grid for both with V5 rows in
+its via stacks, and the grade's own hold and clock settings
+(grade_1ghz.rst). On a fresh clone of that commit, placed where the lock is
+found, with an empty ``HOME`` and an empty build folder, one command ran::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff-grades
+
+Both levels were built from synthesis to GDS and signed off with the release
+bars, with the lock and the record compared, and every project check passed
+on each layout, in about 43 minutes::
+
+    SIGNOFF PASS imola_cqs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final DEFs are those of the whole ``--record`` runs whose figures
+``runs/signoff.csv`` holds (850 MHz c70b3af, sha256 470688c8...; 1 GHz
+800fe48, sha256 a869bdb0...), so the record compared 19 of 19 figures at each
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``imola_cqs``
+     - ``imola_cqs_1ghz``
+   * - setup, func, SS
+     - +84.4 ps
+     - +12.3 ps
+   * - hold, FF
+     - +8.6 ps
+     - +14.2 ps
+   * - static drop, VDD and VSS
+     - 2.29%, 2.41%
+     - 2.68%, 2.82%
+   * - power, workload at SS
+     - 122.7 mW
+     - 144.2 mW
+   * - placed cells
+     - 40,819
+     - 43,964
+   * - SLVT share
+     - 4.07%
+     - 12.11%
+   * - insertion and skew, SS
+     - 286.1 ps, 37.7 ps
+     - 312.3 ps, 61.9 ps
+   * - bank macros to scheduler, SS
+     - 24.2 ps
+     - 23.2 ps
+   * - cycles per capsule
+     - 1.741
+     - 1.763
+
+``make handoff-grades`` in the same clone then failed, and two faults stand
+against the release:
+
+- The two abstracts differ in 267 of their 554 pins (``make check-abstracts``;
+  size and supply shapes are alike). ``flow/pins.tcl`` gives each interface a
+  side and a region, and the pin placer chooses the positions inside them from
+  each grade's own placement, so the 1 GHz grade does not keep the pin
+  positions of the 850 MHz grade, as the chip floorplan requires. The fix is to
+  place the pins of both grades at one committed set of positions and to sign
+  off both again; it was not made.
+- The 850 MHz views of the release 1.1 layout first failed the comparison with
+  the flat block on ``core_rst_n`` setup at TT (12.2 ps) and FF (10.1 ps), with
+  the model the pessimistic side. With the bounds of the Integration notes
+  raised for that case (commit 649a1ad) the same clone's views passed
+  (136 comparisons, ``check_views`` at SS and FF, both bad-input cases
+  caught). The 1 GHz views failed six comparisons, none of them explained yet::
+
+      FAIL views_flat_func_ahb_out_min_SS model 67.6 flat 75.0 difference -7.4 within 5.0
+      FAIL views_flat_func_tick_in_min_SS model 69.2 flat 64.0 difference +5.2 within 5.0
+      FAIL views_flat_func_ahb_out_min_TT model 46.4 flat 52.1 difference -5.7 within 5.0
+      FAIL views_flat_func_core_reset_in_max_TT model 332.2 flat 340.4 difference -8.2 within 5.0
+      FAIL views_flat_shift_tick_in_max_SS model 4753.2 flat 4758.4 difference -5.2 within 5.0
+      FAIL views_flat_shift_tick_in_min_SS model 69.2 flat 64.0 difference +5.2 within 5.0
+
+  The ``core_rst_n`` case lies within the bound raised for the 850 MHz grade;
+  the hold of ``tick_1us`` reads 5.2 ps more slack in the model, the
+  optimistic side.
+
+Not run or open:
+
+- The DRC deck checked 71 windows of each layout; the draws beyond it
+  (drc_windows.rst) were made on the release 1.0 layout only.
+- Setup at the SRAM pins, power and static drop rest on the SRAMs'
+  typical-only views and the macro power of the limits. They are estimates.
+- LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
+- At 1 GHz setup keeps 12.3 ps on the ingress clock-gate enables and the bank
+  to scheduler skew moved from 23 to 36 ps between tree variants, so both
+  figures have little margin against layout changes.
