@@ -141,7 +141,7 @@ Still open:
 The 850 MHz column is the whole `--record` run of commit c70b3af (the layout
 that later commits rebuild unchanged, final DEF sha256 470688c8...), the 1 GHz
 column the whole `--record` run of commit 800fe48 (final DEF a869bdb0...),
-unless another run is named; the release-bar run of release 1.1 rebuilt both layouts with the same DEFs and figures. "Sign-off" is the `signoff` command, "own"
+unless another run is named; the release-bar run of the release 1.1 candidate 9503e5e rebuilt both layouts with the same DEFs and figures. "Sign-off" is the `signoff` command, "own"
 is a project script run by `make signoff` after it, and "estimate" marks a
 figure that rests on the SRAMs' typical-only views. Release 1.0's figures are
 in runs/release.rst.
