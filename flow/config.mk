@@ -59,6 +59,8 @@ export SCAN_SYNC_FIRST_STAGE = *_sync.sample*
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R A Y
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# one list of pin positions for both speed grades (make pin-positions)
+export PIN_POSITIONS = $(FLOW_DIR)/pin_positions.txt
 
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

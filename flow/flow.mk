@@ -15,7 +15,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(flow_router) NUM_CORES=$(FLOW_THREADS) \
 	SDC_FILE=$(FLOW_SDC) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) TIMING_SDC=$(FLOW_SDC)
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-case place-congestion \
+.PHONY: floorplan place cts route final pin-positions check-floorplan check-floorplan-case place-congestion \
 	floorplan-image place-image final-image
 
 floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.def
@@ -75,7 +75,8 @@ $(eval $(call flow_stage,2_4_floorplan_pdn,$(flow_results)/2_3_floorplan_tapcell
 $(eval $(call flow_stage,2_floorplan,$(flow_results)/2_4_floorplan_pdn.odb))
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(flow_results)/2_floorplan.odb \
 	$(flow_objects)/place.settings flow/scan_stitch.tcl))
-$(eval $(call flow_stage,3_2_place_iop,$(flow_results)/3_1_place_gp_skip_io.odb flow/pins.tcl))
+$(eval $(call flow_stage,3_2_place_iop,$(flow_results)/3_1_place_gp_skip_io.odb flow/pins.tcl \
+	flow/pin_positions.txt))
 $(eval $(call flow_stage,3_3_place_gp,$(flow_results)/3_2_place_iop.odb))
 $(eval $(call flow_stage,3_4_place_resized,$(flow_results)/3_3_place_gp.odb))
 $(eval $(call flow_stage,3_5_place_dp,$(flow_results)/3_4_place_resized.odb))
@@ -121,6 +122,13 @@ $(flow_results)/6_final.gds: $(flow_results)/6_final.def
 # layouts for other tools
 $(flow_results)/%.def: $(flow_results)/%.odb
 	FLOW_DATABASE=$< FLOW_DEF=$@ $(flow_router) -no_init -exit flow/write_def.tcl
+
+# pin positions of both grades, written from this level's placed pins
+# (built with PIN_POSITIONS= for the pin placer's own choice)
+PIN_SOURCE ?= $(LEVEL) placement at commit $(shell git rev-parse --short HEAD)
+pin-positions: $(flow_results)/3_2_place_iop.odb
+	PIN_DATABASE=$< PIN_LIST=flow/pin_positions.txt PIN_SOURCE="$(PIN_SOURCE)" \
+	  $(flow_router) -no_init -exit scripts/write_pin_positions.tcl
 
 # checks and pictures
 flow_check = CHECK_SETTINGS=$(flow_objects)/vars.tcl $(flow_router) -no_init -exit scripts/check_floorplan.tcl

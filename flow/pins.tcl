@@ -49,6 +49,41 @@ set region(right) $region(left)
 set region(top) [span $gap_left(top) $gap_right(top) $dbu]
 set region(bottom) [span $gap_left(bottom) $gap_right(bottom) $dbu]
 
+# committed positions
+# With PIN_POSITIONS naming a list (scripts/write_pin_positions.tcl), every
+# signal pin is fixed at its listed position, the same at both speed grades.
+# Without it, core_clk goes to mid-edge and the pin placer chooses positions
+# inside the side regions above, from this grade's placement; that is how
+# the list was first made.
+if { [info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne "" } {
+  set listed {}
+  set in [open $::env(PIN_POSITIONS)]
+  while { [gets $in line] >= 0 } {
+    if { [string match "#*" $line] || [string trim $line] eq "" } {
+      continue
+    }
+    if { [llength $line] != 6 } {
+      utl::error FLW 133 "pin list: unparsed line '$line'"
+    }
+    lassign $line name layer x y width height
+    if { [$block findBTerm $name] eq "NULL" } {
+      utl::error FLW 134 "pin list: no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $width $height] -force_to_die_boundary
+    lappend listed $name
+  }
+  close $in
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getSigType] ni {POWER GROUND} && $name ni $listed } {
+      utl::error FLW 135 "pin list: port $name has no position"
+    }
+  }
+  utl::info FLW 136 "[llength $listed] pins placed from $::env(PIN_POSITIONS)"
+  return
+}
+
 # clock at mid-edge
 set layer [[[ord::get_db] getTech] findLayer $::env(IO_PLACER_V)]
 lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step

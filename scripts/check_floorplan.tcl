@@ -403,6 +403,41 @@ proc run_checks { } {
   }
   verdict "ports on their side" "[expr { $ports - $misplaced }] of $ports" "all" [expr { $misplaced == 0 }]
 
+  # positions of the committed pin list, the same at both speed grades
+  if { [info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne "" } {
+    set dbu [$block getDbUnitsPerMicron]
+    set listed 0
+    set moved 0
+    set in [open $::env(PIN_POSITIONS)]
+    while { [gets $in line] >= 0 } {
+      if { [string match "#*" $line] || [string trim $line] eq "" } {
+        continue
+      }
+      if { [llength $line] != 6 } {
+        error "pin list: unparsed line '$line'"
+      }
+      lassign $line name layer x y width height
+      incr listed
+      set bterm [$block findBTerm $name]
+      set at "missing"
+      if { $bterm ne "NULL" && [$bterm getFirstPinPlacementStatus] ne "NONE" } {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set at [format "%s %.4f %.4f %.4f %.4f" [[$box getTechLayer] getName] \
+          [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }] \
+          [expr { [$box dx] / double($dbu) }] [expr { [$box dy] / double($dbu) }]]
+      }
+      if { $at ne [format "%s %.4f %.4f %.4f %.4f" $layer $x $y $width $height] } {
+        incr moved
+        if { $moved <= 5 } {
+          puts "     $name at '$at', listed $layer $x $y $width $height"
+        }
+      }
+    }
+    close $in
+    verdict "ports at listed positions" "[expr { $listed - $moved }] of $listed, $ports ports" "all, every port" \
+      [expr { $moved == 0 && $listed == $ports }]
+  }
+
   set clock [$block findBTerm core_clk]
   set box [$clock getBBox]
   set offset [um [expr { ([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0 }]]
