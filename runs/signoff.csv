@@ -20,16 +20,16 @@ imola_cqs_1ghz,bench_cycles_per_capsule,1.763
 imola_cqs_1ghz,bench_mixed_quanta_cycles_per_capsule,1.731
 imola_cqs_1ghz,bench_single_bank_cycles_per_capsule,5.609
 imola_cqs_1ghz,bench_single_queue_cycles_per_capsule,4.016
-imola_cqs_1ghz,cell_area_um2,6316.9
+imola_cqs_1ghz,cell_area_um2,6325.12
 imola_cqs_1ghz,core_area_um2,32711.6
 imola_cqs_1ghz,die_area_um2,34316.1
 imola_cqs_1ghz,excepted_endpoints,164
 imola_cqs_1ghz,exceptions,11
-imola_cqs_1ghz,hold_slack_ns,0.014178
+imola_cqs_1ghz,hold_slack_ns,0.014646
 imola_cqs_1ghz,max_delays_ns,2.176
 imola_cqs_1ghz,period_ns,1
-imola_cqs_1ghz,power_mw,144.221
-imola_cqs_1ghz,setup_slack_ns,0.01229
+imola_cqs_1ghz,power_mw,144.371
+imola_cqs_1ghz,setup_slack_ns,0.038784
 imola_cqs_1ghz,synth_cells,33060
 imola_cqs_1ghz,timed_endpoints,32786
-imola_cqs_1ghz,wire_length_um,492266
+imola_cqs_1ghz,wire_length_um,496212
