@@ -223,3 +223,57 @@ the same leaf buffers gave every check its limit, which is the grade's
 setting. BUFx8, or a setup margin of 80 ps, regrouped the tree and put the
 skew back over 30 ps, so this figure moves with the tree and has little
 margin, and so does setup on the ingress clock-gate enables (+12.3 ps).
+
+Pin positions
+-------------
+
+Both grades must offer the chip the same pins. Up to 800fe48 the pin placer
+chose each pin's position inside its side region from the grade's own
+placement, and the two abstracts differed in 267 of 554 pins. The pins of
+both grades are now fixed at one committed list, ``flow/pin_positions.txt``,
+written by ``scripts/write_pin_positions.tcl`` from the pins that the placer
+had chosen for the 850 MHz layout of 42049e2 (commit c3ae32f). The 850 MHz
+layout came out the same, apart from its pins now being fixed rather than
+placed (551 status lines of the final DEF). Its whole ``--record`` run of
+c3ae32f gave SIGNOFF PASS with every figure of ``runs/signoff.csv`` unchanged.
+The floorplan check now compares every port with the list.
+
+The 1 GHz layout was rebuilt with the 850 MHz pins and signed off whole with
+``--record`` (c3ae32f)::
+
+    SIGNOFF PASS imola_cqs_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800fe48, own pins
+     - c3ae32f, 850 MHz pins
+   * - setup, func, SS
+     - +12.3 ps (``cpl_valid`` to an ingress clock-gate enable)
+     - +38.8 ps (``core_rst_n`` to ``cpl_ready``)
+   * - hold, FF
+     - +14.2 ps
+     - +14.6 ps
+   * - insertion and skew, SS (clock check)
+     - 312.3 ps, 61.9 ps
+     - 306.5 ps, 25.5 ps
+   * - bank macros to scheduler, SS
+     - 23.2 ps
+     - 8.8 ps
+   * - static drop, VDD and VSS
+     - 2.68%, 2.82%
+     - 2.68%, 2.83%
+   * - power, workload at SS
+     - 144.2 mW
+     - 144.4 mW
+   * - placed cells, SLVT share
+     - 43,964, 12.11%
+     - 43,916, 11.55%
+
+The stream inputs now lead their class at +39.1 ps and the clock-gate
+enables stand at +97.7 ps (``make path-classes``). The clock tree came out
+regrouped with the new placement, which took the skew from 61.9 to 25.5 ps
+and put the ingress clock gates later. As with the tree variants above, the
+1 GHz skew and clock-gate figures follow the tree, so they are not margins
+that a later layout change can count on.

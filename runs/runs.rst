@@ -201,6 +201,26 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,317 (sign-off cell area)
      - grade_1ghz.rst
+   * - 1 GHz, pins at the 850 MHz positions, whole sign-off with --record
+     - c3ae32f
+     - sign-off PASS, every own check passing
+     - +38.8 (sign-off)
+     - 0
+     - +14.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,325 (sign-off cell area)
+     - grade_1ghz.rst
+   * - 850 MHz, pins fixed at the committed list, whole sign-off with --record
+     - c3ae32f
+     - sign-off PASS, every own check passing, record unchanged
+     - +84.4 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,120 (sign-off cell area)
+     - grade_1ghz.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
