@@ -358,18 +358,19 @@ outline, pins and grid, so that the chip floorplan takes either. Each grade has
 its own views, built by ``make LEVEL=imola_cqs handoff`` and
 ``make LEVEL=imola_cqs_1ghz handoff`` into ``build/LEVEL/handoff``, and
 ``make handoff-grades`` builds both and checks that the two abstracts are alike
-in size, pins and supply shapes. At present they are not: the 1 GHz grade's pin
-placer put 267 of the 554 pins at other positions within the same sides, so
-the chip cannot yet take either grade unchanged, and only the 850 MHz views are
-for integration. The port budgets, ``ahb_hclk``, scan shift and
+in size, pins and supply shapes. Every signal pin of both grades is fixed at
+the position of the committed list ``flow/pin_positions.txt`` (written from
+the 850 MHz placement), so the two abstracts have the same pins. The port
+budgets, ``ahb_hclk``, scan shift and
 the ``core_rst_n`` budget of 200 ps are the same in both. At 1 GHz ``tick_1us``
 comes every 1,000 cycles and its input budget is 500 ps.
 
 The clock figures are those of the project's clock check, counted as in the
-table of Clocks and resets, on the layouts of the whole runs of c70b3af
-(850 MHz) and 800fe48 (1 GHz), which later commits rebuild unchanged. The
-1 GHz grade has more skew (the tree differs with its macro leaf buffers and
-hold repair) but stays inside the 350 ps and 80 ps of the specification.
+table of Clocks and resets, on the layouts of the whole runs of c3ae32f at
+both grades, which later commits rebuild unchanged. The 1 GHz tree differs
+with its macro leaf buffers and hold repair. It comes out about 30 ps later
+at its earliest sinks and with less skew, and both grades stay inside the
+350 ps and 80 ps of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -405,24 +406,24 @@ hold repair) but stays inside the 350 ps and 80 ps of the specification.
    * - ``imola_cqs_1ghz``
      - 1 GHz
      - SS
-     - 250.3
-     - 312.3
-     - 61.9
-     - 23.2
+     - 281.0
+     - 306.5
+     - 25.5
+     - 8.8
    * - 
      - 
      - TT
-     - 185.0
-     - 237.3
-     - 52.3
-     - 18.5
+     - 207.5
+     - 232.3
+     - 24.8
+     - 11.5
    * - 
      - 
      - FF
-     - 148.6
-     - 196.8
-     - 48.2
-     - 18.6
+     - 165.9
+     - 193.4
+     - 27.6
+     - 13.0
 
 Hand-off views
 --------------
