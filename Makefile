@@ -191,6 +191,7 @@ check-abstracts-case:
 FORCE:
 
 include tools/tools.mk
+include tools/views.mk
 -include flow/flow.mk
 include scripts/checks.mk
 

@@ -237,7 +237,7 @@ $(HANDOFF_WORK)/model_shift.sdc: $(handoff_sdc_shift) flow/flow.mk
 
 # each model session also measures the mean clock arrival of its corner
 $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
-	  $(HANDOFF_WORK)/model.sdc flow/handoff.tcl
+	  $(HANDOFF_WORK)/model.sdc flow/handoff.tcl $(VIEWS_TOOL_TCL)
 	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc \
 	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$(HANDOFF_DIR)/imola_cqs_$*.lib \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/imola_cqs_$*.arrival \
@@ -246,7 +246,7 @@ $(HANDOFF_DIR)/imola_cqs_%.lib $(HANDOFF_WORK)/imola_cqs_%.arrival: $(flow_resul
 
 # scan shift models, from the shift constraints
 $(HANDOFF_DIR)/imola_cqs_shift_%.lib: $(flow_results)/6_final.odb $(flow_results)/6_final.spef \
-	  $(HANDOFF_WORK)/model_shift.sdc flow/handoff.tcl
+	  $(HANDOFF_WORK)/model_shift.sdc flow/handoff.tcl $(VIEWS_TOOL_TCL)
 	HANDOFF_DB=$< HANDOFF_SPEF=$(flow_results)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/model_shift.sdc \
 	  HANDOFF_CORNER=$* HANDOFF_LIBS="$(call check_libs,$*)" HANDOFF_OUT=$@ \
 	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/imola_cqs_shift_$*.log 2>&1 \

@@ -17,6 +17,10 @@ proc read_timing { } {
   }
   set_propagated_clock [all_clocks]
   read_spef $::env(HANDOFF_SPEF)
+  # the timer's own settings for the views
+  if { [info exists ::env(VIEWS_TOOL_TCL)] } {
+    source $::env(VIEWS_TOOL_TCL)
+  }
   report_worst_slack -max
   report_worst_slack -min
 }
