@@ -467,8 +467,9 @@ Each timing model is written in a session of its own corner and mode, from the
 block's constraints of that mode without the inputs' driving cell, which would
 count into every arc. The block's 5% OCV derates and the SRAMs' own derates
 stay in, so the models' setup and hold arcs carry the block's on-chip
-variation. The chip derates the models' delay arcs as it derates its own
-cells. The models time the clock tree as built, so their clock-to-output and
+variation. The delay arcs carry no derate of the block, and the chip derates
+them once, as it derates its own cells. The chip's derates do not reach the
+setup and hold arcs. The models time the clock tree as built, so their clock-to-output and
 setup arcs contain the measured insertion delay. A reader must propagate the
 clock into a model for its ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs to count.
@@ -481,6 +482,14 @@ reads less by the difference. On the release layout this raised the setup
 tables of 10 to 20 credit-return inputs and 6 SQ-head inputs at each corner,
 by up to 16.7 ps at SS, 12.8 ps at TT and 10.1 ps at FF. No hold table was
 raised.
+
+The model writer times the inputs of one gate that carry one signal as
+switching together, where OpenSTA, at sign-off and at the chip, times them one
+by one. The model sessions therefore time them one by one too (Tools, section
+Hand-off views). Before, a model read less slack wherever a reset reached two
+inputs of one gate: 6.4 ps of setup on ``core_rst_n`` and 7.1 ps of hold from
+``ahb_hresetn`` to ``ahb_hresp`` at SS on the 1 GHz layout, and up to 12.2 ps
+of setup on ``core_rst_n`` at TT on the 850 MHz layout of release 1.1.
 
 The scan shift models are written the same way from the shift constraints.
 In them ``scan_en``, ``core_rst_n`` and ``ahb_hresetn`` are held at 1 and have
@@ -550,74 +559,115 @@ chip's 5% derates apply, and the port budgets count from the top's clock as in
 Port budgets. It runs functional mode at SS, TT and FF and scan shift at SS and
 FF, one corner a session. For each copy, interface, direction and check, the
 model's worst slack must lie within 5 ps of the flat block's, unless the table
-below gives a wider bound. The results are in runs/handoff.rst.
+below gives a wider bound for the grade. The results are in the hand-off
+record of the run records.
 
-A Liberty model cannot carry the cases in this table. The bound is the largest
-difference measured on the layouts of release 1.0 and 1.1, rounded up to the
-next ps, and a positive difference means that the model reads more slack.
+A Liberty pin is a lumped capacitance, and the two readings of a port net
+differ for that reason. The chip's driver sees the whole net as its load,
+without the wire's resistance, so its ramp at the pin is slower than the real
+one, and the model's arcs, tabulated from a ramp at the port through the
+extracted net, then count the net's delay and slope once more. The model
+therefore sees every port's signal late. On a data input it reads more hold
+slack and less setup slack than flat timing, and on the clock pin the reverse,
+so that the two parts cancel in part. Most port nets end at a buffer beside the
+pin, and the other interfaces agree within 3.5 ps. ``tick_1us`` runs from the
+north edge to its input buffer inside the block (12 fF and 9 to 10 ps of wire
+at SS on the 1 GHz layout), and differs most.
+
+The data port's part of the difference is the lumped driver's delay and the
+model writer's path from its ramp, against the same driver into the extracted
+net. It is the largest difference that the mechanism can give, because the
+clock pin's part only reduces it. On ``tick_1us``, with the driver of Port
+budgets, it comes to these figures on the layouts of commit c3ae32f:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - grade
+     - setup, SS / TT / FF (ps)
+     - hold, SS / TT / FF (ps)
+     - measured against flat, setup and hold at SS (ps)
+   * - ``imola_cqs``
+     - 7.8 / 6.9 / 5.9
+     - 4.1 / 4.1 / 3.8
+     - −3.5, +3.4
+   * - ``imola_cqs_1ghz``
+     - 11.5 / 9.9 / 7.2
+     - 7.0 / 6.1 / 4.7
+     - −7.3, +6.3
+
+In hold the model reads more slack than the block has. A chip that times
+``tick_1us`` with the models must leave the hold figure of this table, rounded
+up, as margin on that port, or time the port flat. The other inputs read up
+to 3.4 ps more hold slack in the model (the completions at 850 MHz), which
+lies within the 5 ps of the comparison but was not traced.
+
+The table below lists the cases that a Liberty model cannot carry within
+5 ps. The bound of a ``tick_1us`` row is the data port's part, rounded up to
+the next ps, and a row holds for the grade that it names. A positive
+difference means that the model reads more slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - mode
      - corner
      - interface
      - direction
      - check
      - bound (ps)
      - reason
-   * - func
+   * - imola_cqs_1ghz
+     - func
      - SS
      - tick
      - in
      - setup
-     - 6
-     - ``tick_1us`` has the longest input net of the block (15.7 fF). A
-       Liberty pin is a lumped load, so the driver sees 16 fF without the
-       wire's resistance and the net's delay sits in the arcs for an ideal
-       ramp. The model reads 5.2 ps less slack.
-   * - func
+     - 12
+     - data port 11.5 ps, of which 3.7 ps are the model writer's late
+       wire delay, which grows with the ramp at the port where OpenSTA's
+       does not. The model reads 7.3 ps less.
+   * - imola_cqs_1ghz
+     - func
+     - SS
+     - tick
+     - in
+     - hold
+     - 7
+     - data port 7.0 ps. The model reads 6.3 ps more.
+   * - imola_cqs_1ghz
+     - func
      - TT
      - tick
      - in
      - setup
-     - 6
-     - as above, 5.8 ps less
-   * - func
+     - 10
+     - data port 9.9 ps. The model reads 6.5 ps less.
+   * - imola_cqs_1ghz
+     - func
      - TT
      - tick
      - in
      - hold
-     - 6
-     - as above, 5.3 ps more. At SS and FF the hold differs by 4.7 and 4.3 ps.
-   * - func
-     - TT
-     - core_reset
-     - in
-     - setup
-     - 13
-     - The model writer's timer times the inputs of one gate that carry one
-       signal as switching together. ``core_rst_n`` reaches the
-       ``OA331x1_ASAP7_75t_L`` ahead of ``u_ingress.ready`` on several inputs,
-       which that timer counts slower than OpenSTA. The model reads 12.2 ps
-       less slack on the 850 MHz layout of release 1.1, within 5 ps on that
-       of release 1.0.
-   * - func
-     - FF
-     - core_reset
-     - in
-     - setup
-     - 11
-     - the same, 7.7 ps less on the layout of release 1.0 and 10.1 ps less on
-       the 850 MHz layout of release 1.1
-   * - shift
+     - 7
+     - data port 6.1 ps. The model reads 5.6 ps more.
+   * - imola_cqs_1ghz
+     - shift
      - SS
-     - ahb
-     - out
+     - tick
+     - in
      - setup
-     - 8
-     - the same, on the gates ahead of ``ahb_hresp``. The model reads 7.9 ps less
-       slack.
+     - 12
+     - as in functional mode at SS, 6.4 ps less
+   * - imola_cqs_1ghz
+     - shift
+     - SS
+     - tick
+     - in
+     - hold
+     - 7
+     - as in functional mode at SS, 6.3 ps more
 
 The same run reads the abstract as the chip will (``scripts/check_views.tcl``).
 It fails if a signal pin of the abstract or of either copy lies off its side,

@@ -290,8 +290,8 @@ compare_views = VIEWS_KIND=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_SDC=$(HA
 	VIEWS_NETLIST=$(HANDOFF_DIR)/imola_cqs.v VIEWS_SPEF=$(HANDOFF_DIR)/imola_cqs.spef VIEWS_LIB=$(4) \
 	VIEWS_LIBS="$(if $(filter flat,$(1)),$(call check_libs,$(3)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(3)_nldm_220122.lib.gz)" \
 	VIEWS_DIR=$(5) $(VIEWS_STA) -no_init -threads $(CHECK_THREADS) -exit scripts/compare_views.tcl
-compare_verdict = VIEWS_KIND=verdict VIEWS_RUNS="$(1)" VIEWS_DIR=$(2) VIEWS_EXCEPTIONS=doc/integration.rst \
-	VIEWS_LIMIT=$(VIEWS_LIMIT) tclsh scripts/compare_views.tcl
+compare_verdict = VIEWS_KIND=verdict VIEWS_RUNS="$(1)" VIEWS_DIR=$(2) VIEWS_EXCEPTIONS=$(or $(3),doc/integration.rst) \
+	VIEWS_GRADE=$(LEVEL) VIEWS_GRADES="$(LEVELS)" VIEWS_LIMIT=$(VIEWS_LIMIT) tclsh scripts/compare_views.tcl
 
 $(HANDOFF_COMPARE)/%.model.tsv: $(handoff_views) scripts/compare_views.tcl
 	@mkdir -p $(@D)
@@ -322,8 +322,9 @@ check-views: $(handoff_views) $(flow_results)/6_final.def compare-views
 
 # the same reading must fail on an abstract with one west pin moved east, and
 # the comparison with the flat block on an SS model whose dsc_ready setup
-# reads 20 ps less
-check-views-case: $(handoff_views) $(flow_results)/6_final.def $(HANDOFF_COMPARE)/func_SS.flat.tsv
+# reads 20 ps less and on an exceptions table with a row of an unknown grade
+check-views-case: $(handoff_views) $(flow_results)/6_final.def $(HANDOFF_COMPARE)/func_SS.flat.tsv \
+	  $(HANDOFF_COMPARE)/func_SS.model.tsv
 	tclsh tests/cases/pin_wrong_side.tcl $(HANDOFF_DIR)/imola_cqs.lef cpl_valid $(HANDOFF_WORK)/cases/pin_wrong_side.lef
 	! $(call check_views,SS,$(HANDOFF_WORK)/cases/pin_wrong_side.lef,$(HANDOFF_WORK)/cases) \
 	  > $(HANDOFF_WORK)/cases/pin_wrong_side.log 2>&1
@@ -337,3 +338,8 @@ check-views-case: $(handoff_views) $(flow_results)/6_final.def $(HANDOFF_COMPARE
 	  > $(HANDOFF_WORK)/cases/arc/func_SS.model.log 2>&1
 	! $(call compare_verdict,func_SS,$(HANDOFF_WORK)/cases/arc) > $(HANDOFF_WORK)/cases/model_arc_shift.log 2>&1
 	grep '^FAIL views_flat_func_descriptors_in_max_SS ' $(HANDOFF_WORK)/cases/model_arc_shift.log
+	sed '0,/^   \* - imola_cqs_1ghz$$/s//   * - imola_cqs_2ghz/' doc/integration.rst > $(HANDOFF_WORK)/cases/unknown_grade.rst
+	! cmp -s doc/integration.rst $(HANDOFF_WORK)/cases/unknown_grade.rst
+	! $(call compare_verdict,func_SS,$(HANDOFF_COMPARE),$(HANDOFF_WORK)/cases/unknown_grade.rst) \
+	  > $(HANDOFF_WORK)/cases/unknown_grade.log 2>&1
+	grep "^FAIL compare_views: .*exception 'imola_cqs_2ghz, .*' is not understood" $(HANDOFF_WORK)/cases/unknown_grade.log

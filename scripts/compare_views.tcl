@@ -292,8 +292,9 @@ proc spef_node { node net port copy names } {
 }
 
 # Exceptions are read from the list tables of the documents whose header
-# names mode, corner, interface, direction, check and bound.
-proc read_exceptions { paths } {
+# names a bound. Each row names its grade, or both, and a row of the other
+# grade is passed over.
+proc read_exceptions { paths grade grades } {
   set found {}
   foreach path $paths {
     set rows {}
@@ -314,6 +315,7 @@ proc read_exceptions { paths } {
     }
     if { [llength $row] } { lappend rows $row }
     set header {}
+    set names { grade mode corner interface direction check {bound (ps)} }
     foreach row $rows {
       if { [llength $row] == 0 } {
         set header {}
@@ -321,21 +323,32 @@ proc read_exceptions { paths } {
       }
       if { [llength $header] == 0 } {
         set header $row
+        if { "bound (ps)" in $header } {
+          foreach name $names {
+            if { $name ni $header } {
+              stop "$path: exceptions table without a $name column"
+            }
+          }
+        }
         continue
       }
-      set columns {}
-      foreach name { mode corner interface direction check {bound (ps)} } {
-        lappend columns [lsearch -exact $header $name]
-      }
-      if { -1 in $columns } {
+      if { "bound (ps)" ni $header } {
         continue
       }
-      set values [lmap column $columns { lindex $row $column }]
-      lassign $values mode corner interface direction check bound
-      if { ![string is double -strict $bound] || $check ni {setup hold} || $direction ni {in out} } {
+      set values [lmap name $names { lindex $row [lsearch -exact $header $name] }]
+      lassign $values row_grade mode corner interface direction check bound
+      if { ![string is double -strict $bound] || $check ni {setup hold} || $direction ni {in out}
+           || ($row_grade ne "both" && $row_grade ni $grades) } {
         stop "$path: exception '[join $values {, }]' is not understood"
       }
-      dict set found [list $mode $corner $interface $direction [expr { $check eq "setup" ? "max" : "min" }]] $bound
+      if { $row_grade ne "both" && $row_grade ne $grade } {
+        continue
+      }
+      set key [list $mode $corner $interface $direction [expr { $check eq "setup" ? "max" : "min" }]]
+      if { [dict exists $found $key] } {
+        stop "$path: exception '[join $values {, }]' is listed twice for $grade"
+      }
+      dict set found $key $bound
     }
   }
   return $found
@@ -358,8 +371,11 @@ proc read_slacks { path } {
 }
 
 proc verdict { } {
-  require { VIEWS_RUNS VIEWS_DIR VIEWS_EXCEPTIONS VIEWS_LIMIT }
-  set exceptions [read_exceptions $::env(VIEWS_EXCEPTIONS)]
+  require { VIEWS_RUNS VIEWS_DIR VIEWS_EXCEPTIONS VIEWS_LIMIT VIEWS_GRADE VIEWS_GRADES }
+  if { $::env(VIEWS_GRADE) ni $::env(VIEWS_GRADES) } {
+    stop "VIEWS_GRADE $::env(VIEWS_GRADE) is none of $::env(VIEWS_GRADES)"
+  }
+  set exceptions [read_exceptions $::env(VIEWS_EXCEPTIONS) $::env(VIEWS_GRADE) $::env(VIEWS_GRADES)]
   set limit $::env(VIEWS_LIMIT)
   set failed 0
   set used {}
