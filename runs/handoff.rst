@@ -390,3 +390,191 @@ Not compared
 - The top's clock reaches both copies with no tree of its own, so the chip's
   skew between copies and its common path pessimism are not part of the
   comparison.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz views were written from the layout of commit c3ae32f (6_final.def
+sha256 9f6abf2a…), against sign-off's timing group run on the same DEF. With
+the recipe of that commit eight comparisons failed, six of them at SS::
+
+    FAIL views_flat_func_ahb_out_min_SS model 66.8 flat 73.9 difference -7.1 within 5.0
+    FAIL views_flat_func_core_reset_in_max_SS model 145.9 flat 152.3 difference -6.4 within 5.0
+    FAIL views_flat_func_tick_in_min_SS model 127.8 flat 121.5 difference +6.3 within 5.0
+    FAIL views_flat_func_tick_in_max_TT model 278.5 flat 285.0 difference -6.5 within 6.0 (listed exception)
+
+The gaps have two causes, and neither is a derate counted twice.
+
+Derates
+~~~~~~~
+
+A model has its delay arcs without the block's derates and its setup and hold
+tables with them. An SS model written from constraints without derates had
+the same delay arcs (``ahb_hresp`` hold slack 66.8 ps again), while its input
+checks moved by 6 to 33 ps. At the top, setting the model instances' derates
+to 1.0 raised the ``ahb_hresp`` hold slack to 70.7 ps, which is the chip's 5%
+of the 77.3 ps arc, and left ``tick_1us`` and ``core_rst_n`` as they were. The
+chip's derate therefore reaches the delay arcs once, as it reaches the flat
+block's cells, and does not reach the checks.
+
+Inputs of one gate on one signal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat path from ``ahb_hresetn`` to ``ahb_hresp`` takes 80.4 ps with the
+derate, through the hold buffer and the input buffer into one AND-OR gate::
+
+    24.5   69.1 ^ u_cqs0/hold9940/Y (BUFx2_ASAP7_75t_R)
+    14.4   83.5 ^ u_cqs0/input43/Y (BUFx6f_ASAP7_75t_SL)
+    19.7  103.3 ^ u_cqs0/_6161_/Y (AO32x1_ASAP7_75t_SL)
+    20.5  123.8 ^ u_cqs0/output362/Y (BUFx6f_ASAP7_75t_SL)
+
+``input43`` drives both A1 and B1 of ``_6161_``. The model writer's timer
+takes the two inputs as switching together and gave the early arc 77.3 ps at
+the pin's slew and load, where OpenSTA takes B1 alone (84.6 ps without the
+derate). The same holds for ``core_rst_n``, whose path to
+``u_bank[7].ctx_result[28]`` reaches A2 and A3 of one ``AO332x1_ASAP7_75t_L``:
+the model's setup arc read 321.0 ps against 314.0 ps in the flat block. The
+hand-off sessions now time such inputs one by one (Integration notes, section
+Timing models). The hold buffer is in both readings and plays no part.
+
+The 850 MHz grade had the same gap on ``core_rst_n`` at TT and FF, listed
+before as exceptions of 13 and 11 ps. On its layout of c3ae32f (6_final.def
+sha256 bde316e7…) the old models read 12.2 and 10.1 ps less, and the new ones
+0.3 ps less.
+
+tick_1us
+~~~~~~~~
+
+``tick_1us`` is the one input with a long net inside the block. The model
+takes it as a lumped pin of 12 fF, so the top's driver ramps faster into it
+than into the extracted net, and the model's arcs, written from a ramp at the
+port, then count the wire's delay and slope again. The parts at SS, from the
+input delay to the D pin of ``u_age_timer.tick_seen``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (ps)
+     - hold, falling
+     - setup, falling
+   * - driver, lumped pin in the model
+     - 19.7
+     - 21.9
+   * - driver into the extracted net, flat
+     - 25.8
+     - 28.8
+   * - model writer's path from the lumped ramp (42.9 and 43.2 ps)
+     - 175.5
+     - 201.2
+   * - flat path behind the driver
+     - 162.4
+     - 182.9
+   * - data port's part, model later by
+     - 7.0
+     - 11.5
+   * - clock pin's part, the same mechanism on the clock port net
+     - 0.7
+     - 4.2
+   * - model less flat slack
+     - +6.3
+     - −7.3
+
+From a 42.9 ps ramp the model writer's early wire gives 72.9 ps of slope at
+``input328/A`` where the flat net gives 61.0 ps, and ``input328`` then takes
+60.2 ps against 56.3 ps. In setup, 3.7 ps of the data part are the model
+writer's late wire delay, 13.8 ps from that ramp against OpenSTA's 10.1 ps,
+which does not grow with the ramp. A Liberty pin cannot carry the wire, so
+these cases stay in the exceptions table with the data part as the bound, and
+the Integration notes give the hold margin that the chip must leave. The
+850 MHz grade's net gives 4.1 ps in hold and 7.8 ps in setup at SS, and both
+comparisons read within 5 ps (+3.4 and −3.5 ps).
+
+The reference register of the port budgets plays no part in the comparison.
+Both readings take the same top constraints, and the arrivals of that
+register (252.2 ps early and 291.2 ps late at SS) enter both alike. The
+copies' clock pins are themselves port nets, which is the clock part above.
+
+Results
+~~~~~~~
+
+Before is the recipe of c3ae32f, after that of this record, both against the
+same flat reading. The 850 MHz before figures come from models written with
+the joint inputs of the model writer's timer and are judged here against
+5 ps, without the bounds that the notes then listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - 1 GHz, before / after (ps)
+     - 850 MHz, before / after (ps)
+   * - AHB out, hold, SS
+     - −7.1 / +0.0
+     - +0.0 / +0.0
+   * - AHB out, hold, TT
+     - −5.3 / +0.1
+     - +0.1 / +0.1
+   * - AHB out, hold, FF
+     - −3.4 / +0.0
+     - +0.1 / +0.1
+   * - AHB out, setup, SS
+     - −2.9 / −0.2
+     - −0.2 / −0.2
+   * - core reset in, setup, SS
+     - −6.4 / −0.1
+     - −2.7 / −0.2
+   * - core reset in, setup, TT
+     - −0.4 / −0.4
+     - −12.2 / −0.3
+   * - core reset in, setup, FF
+     - −0.5 / −0.4
+     - −10.1 / −0.3
+   * - tick in, setup, SS
+     - −7.3 / −7.3 (bound 12)
+     - −3.5 / −3.5
+   * - tick in, hold, SS
+     - +6.3 / +6.3 (bound 7)
+     - +3.4 / +3.4
+   * - tick in, setup, TT
+     - −6.5 / −6.5 (bound 10)
+     - −4.0 / −4.0
+   * - tick in, hold, TT
+     - +5.6 / +5.6 (bound 7)
+     - +3.9 / +3.9
+   * - shift, tick in, setup, SS
+     - −6.4 / −6.4 (bound 12)
+     - −3.1 / −3.1
+   * - shift, tick in, hold, SS
+     - +6.3 / +6.3 (bound 7)
+     - +3.4 / +3.4
+   * - shift, AHB out, setup, SS
+     - −0.5 / −0.5
+     - −2.5 / −0.5
+   * - credits in, hold, SS
+     - +0.1 / +1.1
+     - +1.4 / +2.3
+
+Every other comparison moved by 0.6 ps or less, apart from these: at 1 GHz
+the AHB outputs' setup at TT and FF (−2.2 and −1.8 ps to −0.2 ps) and the
+SQ-head inputs' hold at TT (−1.4 to −0.3 ps), and at both grades the hold of
+the credit inputs, and at 850 MHz of the SQ-head inputs too, which the model
+now reads about 1 ps more optimistic (up to +2.5 ps). ``make handoff`` then passed at both grades on the layouts of
+c3ae32f, with 136 comparisons each, ``check_views`` at SS and FF, and all
+three bad-input cases caught, the new one among them::
+
+    FAIL compare_views: .../cases/unknown_grade.rst: exception 'imola_cqs_2ghz, func, SS, tick, in, setup, 12' is not understood
+
+The 850 MHz layout was rebuilt with ``make final`` and timed by sign-off's
+timing group alone (8 checks passed) for this comparison. Neither grade had
+a whole sign-off run on these layouts here.
+
+Not checked here:
+
+- The data parts of the ``tick_1us`` table were computed by hand, in sessions
+  of the model writer's timer and of OpenSTA on these layouts. ``make handoff``
+  does not compute them, so a new layout needs them worked out again before
+  its bounds are set.
+- They hold for the ``BUFx4_ASAP7_75t_R`` of Port budgets. A weaker driver at
+  the chip makes the lumped and the extracted readings lie further apart.
+- The hold of the completion inputs at 850 MHz reads 3.4 ps more slack in the
+  model than flat, at SS and TT, and was not traced.
