@@ -228,7 +228,8 @@ against the release:
   the model the pessimistic side. With the bounds of the Integration notes
   raised for that case (commit 649a1ad) the same clone's views passed
   (136 comparisons, ``check_views`` at SS and FF, both bad-input cases
-  caught). The 1 GHz views failed six comparisons, none of them explained yet::
+  caught). The 1 GHz views failed six comparisons, which were later traced
+(handoff.rst, section The 1 GHz grade)::
 
       FAIL views_flat_func_ahb_out_min_SS model 67.6 flat 75.0 difference -7.4 within 5.0
       FAIL views_flat_func_tick_in_min_SS model 69.2 flat 64.0 difference +5.2 within 5.0
@@ -251,3 +252,96 @@ Not run or open:
 - At 1 GHz setup keeps 12.3 ps on the ingress clock-gate enables and the bank
   to scheduler skew moved from 23 to 36 ps between tree variants, so both
   figures have little margin against layout changes.
+
+Release 1.1
+-----------
+
+The faults of the candidate were fixed in two steps, neither of which touches
+the RTL, the constraints or the grid:
+
+- The pins of both grades are fixed at one committed list of positions,
+  written from the 850 MHz placement (c3ae32f, grade_1ghz.rst, section Pin
+  positions). The 850 MHz layout kept every figure of its record, and the
+  1 GHz layout was built again with the 850 MHz pins and signed off whole.
+- The hand-off sessions time the inputs of a gate that carry one signal one by
+  one, as sign-off's timer does (tools/views.tcl), and the exceptions table of
+  the Integration notes names the grade of each row. The bounds of the
+  ``tick_1us`` port net at 1 GHz follow from its mechanism (handoff.rst,
+  section The 1 GHz grade, merged by 84a831e).
+
+On a fresh clone of 98ac0cd, placed where the lock is found, with an empty
+``HOME`` and an empty build folder, ``make signoff SIGNOFF_ARGS=--release``
+rebuilt both levels from synthesis to GDS and signed them off with the
+release bars, with the lock and the record compared, and every project check
+passed on each layout, in 37 min 29 s::
+
+    SIGNOFF PASS imola_cqs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final DEFs are the files of the whole ``--record`` runs of c3ae32f whose
+figures ``runs/signoff.csv`` holds (850 MHz sha256 bde316e7..., 1 GHz
+9f6abf2a...). The same clone was then brought to 84a831e, which changes the
+views and their checks only, and ``make handoff-grades`` wrote and read the
+views of both grades without rebuilding either layout, in 14 min 31 s::
+
+    compare_views 5 runs: PASS      (each grade, 136 comparisons; six 1 GHz tick_1us rows within their listed bounds)
+    check_views SS imola_cqs.lef: PASS
+    check_views FF imola_cqs.lef: PASS
+    PASS size 219.132 x 156.6 um
+    PASS 554 pins alike, 2 of them supply pins with 75 M7 shapes
+    compare_abstracts: PASS
+
+Every bad input of the hand-off was caught at both grades (a pin moved to the
+wrong side, a model with one check table moved by 20 ps, an exception row of
+an unknown grade, an abstract with one strap cut short).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``imola_cqs``
+     - ``imola_cqs_1ghz``
+   * - setup, func, SS
+     - +84.4 ps
+     - +38.8 ps
+   * - hold, FF
+     - +8.6 ps
+     - +14.6 ps
+   * - static drop, VDD and VSS
+     - 2.29%, 2.41%
+     - 2.68%, 2.83%
+   * - power, workload at SS
+     - 122.7 mW
+     - 144.4 mW
+   * - placed cells
+     - 40,819
+     - 43,916
+   * - SLVT share
+     - 4.07%
+     - 11.55%
+   * - insertion and skew, SS
+     - 286.1 ps, 37.7 ps
+     - 306.5 ps, 25.5 ps
+   * - bank macros to scheduler, SS
+     - 24.2 ps
+     - 8.8 ps
+   * - cycles per capsule
+     - 1.741
+     - 1.763
+
+Not run or open:
+
+- The ``tick_1us`` port net is 12 fF long at 1 GHz, and a Liberty pin cannot
+  carry it, so its model reads up to 7 ps more hold slack than the block has.
+  The Integration notes give the margin that the chip must leave on that port.
+  A port buffer placed beside the pin would remove the gap; it was not tried,
+  since it changes both layouts.
+- The DRC deck checked 71 windows of each layout in this run; further draws on
+  the current layouts are recorded in drc_windows.rst.
+- Setup at the SRAM pins, power and static drop rest on the SRAMs'
+  typical-only views and the macro power of the limits. They are estimates.
+- LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
+- The 1 GHz clock figures came out of a tree that regrouped with the new pins
+  (skew 61.9 to 25.5 ps). Earlier tree variants moved the bank to scheduler
+  skew by up to 12 ps, so those figures are not margins.
+- No chip-level layout has used either grade's views.

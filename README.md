@@ -17,28 +17,25 @@ The specification, interface, verification plan and integration notes are in
 `doc/` (reStructuredText, start at `doc/index.rst`). Run records are in `runs/`,
 with one table of all runs in `runs/runs.rst`.
 
-## Release 1.1 (not made)
+## Release 1.1
 
 The 1 GHz speed grade is a second sign-off level of the same design
 (Specification, section Speed grades), built from the same scripts in
-`build/LEVEL`. Its candidate, commit 9503e5e, passes the release bars but not
-the hand-off, so release 1.1 is not made.
+`build/LEVEL`, with the same outline, pins and grid as the 850 MHz grade.
 
-- `make signoff SIGNOFF_ARGS=--release` on a fresh clone of 9503e5e, with an
-  empty `HOME` and an empty build folder, gave **SIGNOFF PASS** at both levels
+- On a fresh clone of 98ac0cd, with an empty `HOME` and an empty build folder,
+  `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** at both levels
   (29 checks each, lock and record compared) and every project check passed
-  on both layouts (runs/release.rst, section Release 1.1 candidate).
-- The abstracts of the two grades differ in 267 of 554 pin positions, because
-  the pin placer chooses positions inside each side's region from each
-  grade's placement. The chip floorplan needs the same pins at both grades,
-  so this is open, and its fix (one committed set of pin positions for both)
-  needs both levels signed off again.
-- The 1 GHz views fail six comparisons with the flat block, by 5.2 to 8.2 ps,
-  not yet explained. The 850 MHz views of the same candidate pass, with the
-  bound for `core_rst_n` setup raised to 13 ps (model pessimistic, commit
-  649a1ad).
+  on both layouts, in 37 min 29 s. The same clone, brought to 84a831e (views
+  and their checks only), ran `make handoff-grades`: both grades' views passed
+  every comparison with the flat block and every reading, and the two
+  abstracts are alike in size, 554 pins and 75 M7 supply shapes
+  (runs/release.rst, section Release 1.1).
+- The release-bar run of the commit that carries this text is recorded in
+  runs/release.rst when it has run; until then the runs above are the
+  evidence, on the same layouts (final DEFs bde316e7... and 9f6abf2a...).
 
-What changed on the way, for both grades:
+What changed against release 1.0.1, for both grades:
 
 - The constraints take the core period from the level (1,176 or 1,000 ps),
   with the crossing bounds, the tick and the scan port budgets following it;
@@ -47,17 +44,25 @@ What changed on the way, for both grades:
 - Every single V5 cut of the grid's via stacks is a row of three or five cuts,
   which took static drop from 3.02% to 2.82% (VSS) at 1 GHz and from 2.57% to
   2.41% at 850 MHz, with the straps, shares and bump feed points unchanged.
-  The 850 MHz layout on main therefore differs from release 1.0's; release
-  1.0.1 stays the signed-off 850 MHz hand-off.
+- Every signal pin of both grades is fixed at one committed list of positions
+  (`flow/pin_positions.txt`, written from the 850 MHz placement), which the
+  floorplan check compares port by port.
 - The 1 GHz grade repairs hold to 20 ps and puts BUFx6f leaf buffers at the
   macro clock pins (runs/grade_1ghz.rst, with the path classes of the placed
   trial and every attempt). The review of the grade's budgets has its five
   findings and their runs in doc/design_review.rst (rows 28 to 32).
+- The views time the inputs of a gate that carry one signal one by one, as
+  sign-off does, and the exceptions of the comparison with the flat block name
+  their grade. At 1 GHz the `tick_1us` model reads up to 7 ps more hold slack
+  than the block, a limit of a lumped Liberty pin on a 12 fF port net; the
+  Integration notes give the margin that the chip must leave on that port
+  (runs/handoff.rst, section The 1 GHz grade).
 
-Also open: at 1 GHz setup keeps 12.3 ps on the ingress clock-gate enables and
-the bank to scheduler skew (23.2 ps against 30) moved by 12 ps between tree
-variants; DRC beyond sign-off's 71 windows was drawn on the release 1.0 layout
-only; no chip-level layout has used either grade's views.
+Open: at 1 GHz the clock tree regrouped with the new pins, and its skew
+figures (25.5 ps, bank macros to scheduler 8.8 ps) moved by up to 12 ps
+between earlier tree variants, so they are not margins; the `tick_1us` port
+buffer is not beside its pin; DRC beyond sign-off's 71 windows is recorded in
+runs/drc_windows.rst; no chip-level layout has used either grade's views.
 
 ## Release 1.0.1
 
@@ -94,9 +99,9 @@ passed, with both bad-input cases caught (runs/release.rst, section Release
 1.0.1). The whole sign-off command was not run again, since the layout is
 release 1.0's.
 
-The second sign-off level, `imola_cqs_1ghz`, is built beside the 850 MHz level
-from the same scripts (Specification, section Speed grades) and is not part of
-this release.
+The second sign-off level, `imola_cqs_1ghz`, was built beside the 850 MHz level
+and is not part of this release. The 850 MHz layout changed after it (V5 rows,
+fixed pins), so release 1.1 carries both grades.
 
 ## Release 1.0
 
@@ -138,37 +143,38 @@ Still open:
 
 ## Targets and results
 
-The 850 MHz column is the whole `--record` run of commit c70b3af (the layout
-that later commits rebuild unchanged, final DEF sha256 470688c8...), the 1 GHz
-column the whole `--record` run of commit 800fe48 (final DEF a869bdb0...),
-unless another run is named; the release-bar run of the release 1.1 candidate 9503e5e rebuilt both layouts with the same DEFs and figures. "Sign-off" is the `signoff` command, "own"
-is a project script run by `make signoff` after it, and "estimate" marks a
-figure that rests on the SRAMs' typical-only views. Release 1.0's figures are
-in runs/release.rst.
+Both columns are the whole `--record` runs of commit c3ae32f (final DEFs
+sha256 bde316e7... at 850 MHz and 9f6abf2a... at 1 GHz), unless another run is
+named. The release-bar run of 98ac0cd rebuilt both layouts with the same DEFs
+and figures. The 850 MHz figures are also those of the run of c70b3af, whose
+layout differs only in its pins being placed rather than fixed. "Sign-off" is
+the `signoff` command, "own" is a project script run by `make signoff` after
+it, and "estimate" marks a figure that rests on the SRAMs' typical-only views.
+Release 1.0's figures are in runs/release.rst.
 
 | target | limit | 850 MHz | 1 GHz | by |
 |---|---|---|---|---|
-| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +84.4 ps (func, SS) | +12.3 ps (func, SS; ingress clock-gate enables) | sign-off |
-| hold, both modes, 8 ps uncertainty | 0 | +8.6 ps (FF) | +14.2 ps (FF) | sign-off |
-| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated at both grades | met, port skew 18.3 ps | met, port skew 22.1 ps | sign-off |
-| core insertion delay | 350 ps | 286.1 ps (SS) | 312.3 ps (SS) | own |
-| core skew over registers and macro clock pins | 80 ps | 37.7 ps (SS), 30.6 (TT), 32.4 (FF) | 61.9 ps (SS), 52.3 (TT), 48.2 (FF) | own |
-| bank macros to scheduler flops (plan) | 30 ps | 24.2 ps (SS) | 23.2 ps (SS) | own |
-| SLVT share | 35% of cells | 4.07% | 12.11% | own |
-| static IR drop per rail, SS, own power | 3% | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.82% (estimate) | sign-off |
+| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +84.4 ps (func, SS) | +38.8 ps (func, SS; `core_rst_n` to `cpl_ready`) | sign-off |
+| hold, both modes, 8 ps uncertainty | 0 | +8.6 ps (FF) | +14.6 ps (FF) | sign-off |
+| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated at both grades | met, port skew 18.3 ps | met, port skew 14.3 ps | sign-off |
+| core insertion delay | 350 ps | 286.1 ps (SS) | 306.5 ps (SS) | own |
+| core skew over registers and macro clock pins | 80 ps | 37.7 ps (SS), 30.6 (TT), 32.4 (FF) | 25.5 ps (SS), 24.8 (TT), 27.6 (FF) | own |
+| bank macros to scheduler flops (plan) | 30 ps | 24.2 ps (SS) | 8.8 ps (SS) | own |
+| SLVT share | 35% of cells | 4.07% | 11.55% | own |
+| static IR drop per rail, SS, own power | 3% | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.83% (estimate) | sign-off |
 | grid tracks, the same grid at both grades | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | the same, 14.04% and 24.58% | own |
 | shapes above M7 | none | none | none | sign-off |
 | DRC (stock classes aside), LVS | clean | 0 markers in 71 windows; LVS passed | 0 markers in 71 windows; LVS passed | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | 1.763 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | the same bench | bench |
 | die area (outline goal), both grades | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | 34,316 um2, the same outline | sign-off |
-| placed instances | about 45,000 with taps and macros | 40,819 placed cells as sign-off counts them | 43,964 placed cells | sign-off |
+| placed instances | about 45,000 with taps and macros | 40,819 placed cells as sign-off counts them | 43,916 placed cells | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.0% | the same RTL and bench | sign-off |
 | mutants caught | 85%, 70% in control logic | 90%, 75% | 90%, 75% | sign-off |
 | scan shift through every chain | no mismatch | 0 over 16 chains | 0 over 16 chains | own |
 | control outputs after reset, four-state | none unknown | 0 of 2,012 samples | 0 of 2,012 samples | own |
 | equivalence, RTL to final netlist | proved | proved | proved | sign-off |
-| power, workload at SS | reported | 122.7 mW, 111.8 mW of it macros (estimate) | 144.2 mW, 131.0 mW of it macros (estimate) | sign-off |
+| power, workload at SS | reported | 122.7 mW, 111.8 mW of it macros (estimate) | 144.4 mW, 131.0 mW of it macros (estimate) | sign-off |
 
 ## Building and checking
 
@@ -179,6 +185,7 @@ in runs/release.rst.
 | `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default or `imola_cqs_1ghz`) |
 | `make handoff` | the views for the chip in `build/LEVEL/handoff` (see the Integration notes), each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
 | `make handoff-grades` | the views of both levels, and their abstracts compared in size, pins and supply shapes (`make check-abstracts`, which must fail on an abstract with one strap cut short) |
+| `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins; the committed list came from the 850 MHz placement with the pin placer choosing inside each side's region (`PIN_POSITIONS=` builds that way) |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
 | `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold (needs the klayout Python module, `PYTHON_EXE`) |
 | `make bench` | the testbench runs of `design.json` in the simulator |
