@@ -256,6 +256,22 @@ Not run or open:
 Release 1.1
 -----------
 
+Release 1.1 is commit 7936a67. On a fresh clone of it, placed where the lock
+is found, with an empty ``HOME`` and an empty build folder, one command ran::
+
+    make signoff SIGNOFF_ARGS=--release && make handoff-grades
+
+The sign-off gave SIGNOFF PASS at both levels (29 checks each, lock and
+record compared, 0 figures missing from the record and 0 unmeasured) and
+every project check passed on both layouts, in 37 min 26 s. The final DEFs
+are the files named below (sha256 bde316e7... and 9f6abf2a...), and the
+figures are those of the table below. ``make handoff-grades`` then wrote and
+read both grades' views in 15 min 27 s: 136 comparisons with the flat block
+at each grade passed (the six ``tick_1us`` rows of the 1 GHz grade within
+their listed bounds), ``check_views`` passed at SS and FF at both grades,
+every bad input was caught, and the abstracts were alike in size, 554 pins
+and 75 M7 supply shapes. The runs that led to it follow.
+
 The faults of the candidate were fixed in two steps, neither of which touches
 the RTL, the constraints or the grid:
 

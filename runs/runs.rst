@@ -221,6 +221,26 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,120 (sign-off cell area)
      - grade_1ghz.rst
+   * - release bars at both levels, fresh clone, empty HOME, then make handoff-grades at 84a831e
+     - 98ac0cd
+     - sign-off --release, PASS at both levels; views and abstracts PASS
+     - +84.4 / +38.8 (sign-off)
+     - 0
+     - +8.6 / +14.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,120 / 6,325 (sign-off cell area)
+     - release.rst
+   * - release bars at both levels and make handoff-grades, fresh clone, empty HOME (release 1.1)
+     - 7936a67
+     - sign-off --release, PASS at both levels; views and abstracts PASS
+     - +84.4 / +38.8 (sign-off)
+     - 0
+     - +8.6 / +14.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,120 / 6,325 (sign-off cell area)
+     - release.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and

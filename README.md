@@ -23,17 +23,14 @@ The 1 GHz speed grade is a second sign-off level of the same design
 (Specification, section Speed grades), built from the same scripts in
 `build/LEVEL`, with the same outline, pins and grid as the 850 MHz grade.
 
-- On a fresh clone of 98ac0cd, with an empty `HOME` and an empty build folder,
-  `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** at both levels
-  (29 checks each, lock and record compared) and every project check passed
-  on both layouts, in 37 min 29 s. The same clone, brought to 84a831e (views
-  and their checks only), ran `make handoff-grades`: both grades' views passed
-  every comparison with the flat block and every reading, and the two
-  abstracts are alike in size, 554 pins and 75 M7 supply shapes
-  (runs/release.rst, section Release 1.1).
-- The release-bar run of the commit that carries this text is recorded in
-  runs/release.rst when it has run; until then the runs above are the
-  evidence, on the same layouts (final DEFs bde316e7... and 9f6abf2a...).
+Release 1.1 is commit 7936a67. On a fresh clone of it, with an empty `HOME`
+and an empty build folder, `make signoff SIGNOFF_ARGS=--release && make
+handoff-grades` gave **SIGNOFF PASS** at both levels (29 checks each, lock and
+record compared), every project check passed on both layouts, both grades'
+views passed every comparison with the flat block and every reading, and the
+two abstracts are alike in size, 554 pins and 75 M7 supply shapes, in 53
+minutes (runs/release.rst, section Release 1.1). An earlier release-bar run of
+98ac0cd and its hand-off at 84a831e gave the same layouts and results.
 
 What changed against release 1.0.1, for both grades:
 
@@ -145,7 +142,7 @@ Still open:
 
 Both columns are the whole `--record` runs of commit c3ae32f (final DEFs
 sha256 bde316e7... at 850 MHz and 9f6abf2a... at 1 GHz), unless another run is
-named. The release-bar run of 98ac0cd rebuilt both layouts with the same DEFs
+named. The release-bar runs of 98ac0cd and of 7936a67 (release 1.1) rebuilt both layouts with the same DEFs
 and figures. The 850 MHz figures are also those of the run of c70b3af, whose
 layout differs only in its pins being placed rather than fixed. "Sign-off" is
 the `signoff` command, "own" is a project script run by `make signoff` after
