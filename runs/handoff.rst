@@ -578,3 +578,166 @@ Not checked here:
   the chip makes the lumped and the extracted readings lie further apart.
 - The hold of the completion inputs at 850 MHz reads 3.4 ps more slack in the
   model than flat, at SS and TT, and was not traced.
+
+Sign-off's extraction
+---------------------
+
+On the layouts of commit c3ae32f, rebuilt unchanged at 7936a67 (6_final.def
+sha256 bde316e7… at 850 MHz and 9f6abf2a… at 1 GHz), the reading against
+sign-off still gives the stream inputs more setup slack in the model than at
+sign-off. At 1 GHz and SS::
+
+    FIGURE views_slack_completions_in_max_SS 50.5 sign-off 39.1 difference +11.4
+    FIGURE views_slack_sq_head_in_max_SS 83.9 sign-off 73.0 difference +10.9
+    FIGURE views_slack_credits_in_max_SS 63.0 sign-off 54.8 difference +8.3
+
+Before it extracts, sign-off sets the resistance of the cut layers on the
+technology (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6, the
+via values of the platform's ``setRC.tcl``), and the technology LEF gives them
+none. The flow's SPEF was therefore suspected of lighter vias, but its vias
+weigh the same. The router's extraction gives each cut a resistance of its
+own, whether the technology carries one or not. At 1 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - resistors of 17.0 to 17.3 ohm
+     - ``sqh_data[15]``, ohm / fF
+   * - the flow's
+     - 77,109
+     - 294.5 / 2.14
+   * - sign-off's
+     - 80,686
+     - 296.2 / 2.18
+   * - sign-off's extraction without the cut values
+     - 1,543
+     - 246.3 / 2.18
+
+A final-report hook that set the same values on the technology from
+``setRC.tcl`` was tried at 1 GHz and changed nothing. The final report wrote
+6_final.spef (d429564a…) and 6_final.odb (359045f9…) byte for byte as before,
+the DEF, the netlist and 6_1_fill.odb kept their hashes, and the GDS differed
+in its time stamps only. Two extractions of the final database outside the
+flow, with and without the values, also gave the same SPEF. The hook was not
+kept.
+
+The difference lies in the clock trunk. Its three nets are routed with the
+CLK_TRUNK rule (M5 0.12 um, M6 0.16 um), and sign-off's extraction reads them
+with about 2.9 times the flow's resistance and 0.55 times its capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net, 1 GHz
+     - the flow's SPEF, ohm / fF
+     - sign-off's SPEF, ohm / fF
+   * - ``clk_trunk_root_out``
+     - 1,532 / 50.9
+     - 4,433 / 29.5
+   * - ``clk_trunk_west_out``
+     - 523 / 14.0
+     - 1,492 / 7.2
+   * - ``clk_trunk_east_out``
+     - 468 / 13.0
+     - 1,404 / 6.8
+
+Sign-off's clock therefore reaches the reference register later, and every
+input budget starts later with it. The worst SQ-head setup path at 1 GHz and
+SS (``sqh_data[12]`` to ``u_event_in.head_ready``), timed on sign-off's
+database with its constraints and timer at SS and each SPEF in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - reference, late arrival from the clock source (ps)
+     - data path (ps)
+     - capture clock (ps)
+     - slack (ps)
+   * - the flow's
+     - 304.4
+     - 278.2
+     - 259.1
+     - 77.7
+   * - sign-off's
+     - 308.4
+     - 276.9
+     - 257.8
+     - 73.1
+   * - the flow's, with sign-off's three trunk nets
+     - 308.8
+     - 278.2
+     - 259.5
+     - 73.8
+
+The worst setup slack of each stream input in the same sessions, against the
+difference that the reading reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input, SS
+     - the flow's SPEF (ps)
+     - sign-off's SPEF (ps)
+     - the flow's, sign-off's trunk (ps)
+     - sign-off's, without cut values (ps)
+     - reading, model less sign-off (ps)
+   * - completions, 1 GHz
+     - 44.0
+     - 39.1
+     - 41.0
+     - 47.4
+     - +11.4
+   * - SQ-head, 1 GHz
+     - 77.7
+     - 73.1
+     - 73.8
+     - 80.3
+     - +10.9
+   * - credits, 1 GHz
+     - 56.7
+     - 54.8
+     - 56.0
+     - 58.4
+     - +8.3
+   * - completions, 850 MHz
+     - 94.6
+     - 92.1
+     - 90.3
+     - 93.1
+     - +6.4
+   * - SQ-head, 850 MHz
+     - 88.7
+     - 84.4
+     - 83.5
+     - 89.7
+     - +8.1
+   * - credits, 850 MHz
+     - 123.6
+     - 118.1
+     - 118.4
+     - 122.2
+     - +9.2
+
+The extraction thus accounts for 1.9 to 5.5 ps of each difference, and with
+sign-off's trunk nets alone the flow's SPEF comes within 1.9 ps of sign-off's
+figure in every row. The rest lies between the models' reading and a flat
+reading of the same SPEF. The reading counts the budgets from 291.2 ps at
+1 GHz, the late arrival of the views' reference register in the model
+sessions, where sign-off's way picks another register on the flow's SPEF,
+296.8 ps from the clock pin.
+
+``make handoff`` passed at both grades on these layouts (136 comparisons
+each, ``check_views`` at SS and FF), against sign-off's timing group on the
+same DEFs (8 of 8 checks passed at each grade). The SPEF did not change, so
+the ``tick_1us`` bounds of the Integration notes stand as derived.
+
+Not traced here:
+
+- Which extraction of the wide trunk wires is the right one. Their
+  resistances differ by a factor of 2.5 to 3.0 on the three nets at both
+  grades.
+- The reference-arrival part of the differences above.
+- The scan outputs at 850 MHz read 16.4 ps less setup slack in the model than
+  at sign-off at SS, and ``core_rst_n`` at 850 MHz and FF 43.9 ps less.
