@@ -677,8 +677,14 @@ sides are read from the tables of this document (Clocks and resets, Port
 budgets) and of the Interface document (Streams), and a pin that they give no
 side, or two, fails too. It then lists the slack of each interface with the SS
 and FF models beside sign-off's figure. Sign-off reads its own extraction of
-the layout, so these figures differ from the models' by up to 8 ps more than
-the comparison with the flat block does.
+the layout. On the layouts of commit c3ae32f the stream inputs read 6 to 11 ps
+more setup slack in the models than at sign-off at SS, and 5 to 8 ps more at
+FF. Both extractions give each via the same resistance. They differ most on the
+clock trunk, whose wide wires sign-off's extraction reads with 2.5 to 3 times
+the resistance, so that its clock reaches the reference register of the
+budgets later. The extraction accounts for 2 to 6 ps of each figure at SS.
+The rest arises in the reading itself and was not traced. The figures are in
+the hand-off record of the run records.
 
 Cut platform
 ------------
