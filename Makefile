@@ -194,6 +194,8 @@ include tools/tools.mk
 include tools/views.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include chip/chip.mk
+include tools/chip.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
