@@ -241,6 +241,16 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,120 / 6,325 (sign-off cell area)
      - release.rst
+   * - chip trial, two 1 GHz copies from their hand-off views, routed
+     - 512d77b
+     - detailed route
+     - +220.3
+     - 0
+     - +21.4
+     - 0
+     - 150 (router), all supply stubs against the abstract's M7 obstruction; 0 with the obstruction opened
+     - 69,384
+     - chip_trial.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and

@@ -59,7 +59,11 @@ Open: at 1 GHz the clock tree regrouped with the new pins, and its skew
 figures (25.5 ps, bank macros to scheduler 8.8 ps) moved by up to 12 ps
 between earlier tree variants, so they are not margins; the `tick_1us` port
 buffer is not beside its pin; DRC beyond sign-off's 71 windows is recorded in
-runs/drc_windows.rst; no chip-level layout has used either grade's views.
+runs/drc_windows.rst. A trial top of two 1 GHz copies (`make chip-trial`, run
+record Chip trial) routed from the abstract and the SS and FF models with every
+copy interface within its budget, but the abstract's M7 obstruction covers the
+copies' own supply straps, so the router marks each M7 connection to them as a
+short.
 
 ## Release 1.0.1
 
@@ -185,6 +189,7 @@ Release 1.0's figures are in runs/release.rst.
 | `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins; the committed list came from the 850 MHz placement with the pin placer choosing inside each side's region (`PIN_POSITIONS=` builds that way) |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
 | `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold (needs the klayout Python module, `PYTHON_EXE`) |
+| `make chip-trial`, `make chip-checks` | a trial top of two 1 GHz copies laid out from their hand-off views to detailed route in `build/chip`, and its checks (`make chip-checks-case` runs each on its bad input); outside CI, see the run record Chip trial |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
 | `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
