@@ -9,6 +9,9 @@ foreach name { CHIP_DB CHIP_SDC CHIP_CORNER CHIP_LIB_DIR CHIP_COPY_LIB CHIP_COPY
   }
 }
 set corner $::env(CHIP_CORNER)
+if { $corner ni { SS FF } } {
+  stop "corner $corner is not read, SS or FF expected"
+}
 
 # one corner a session, with the releases of the cells that the flow reads
 foreach { group release } { AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz } {
@@ -25,7 +28,7 @@ read_db $::env(CHIP_DB)
 read_sdc $::env(CHIP_SDC)
 source $::env(CHIP_RC)
 
-switch -glob $::env(CHIP_PARASITICS) {
+switch $::env(CHIP_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
@@ -116,9 +119,10 @@ foreach { interface pattern } $interfaces {
 
 # Inputs of a copy take their latest arrival, counted from the clock at the
 # copy's clock pin, against b + L at the slow corner, and their earliest,
-# which must not come before E, at the fast one. Outputs take the time that the top leaves
-# after the pin (period, less the latest arrival and the slack through it)
-# against b - L. Ports in scan or held at a constant are passed over.
+# which must not come before E, at the fast one. Outputs take the time that
+# the top leaves after the pin (period, less the latest arrival and the
+# slack through it) against b - L. Ports in scan or held at a constant are
+# passed over.
 array set used {}
 array set allowed {}
 array set margins {}
@@ -175,8 +179,13 @@ foreach copy { u_cqs0 u_cqs1 } {
   }
 }
 
-if { [array size used] == 0 } {
-  stop "no port of a copy was timed"
+foreach copy { u_cqs0 u_cqs1 } {
+  foreach { interface pattern } $interfaces {
+    set key "$copy $interface input"
+    if { ![info exists used($key)] } {
+      stop "no input of the $interface interface of $copy was timed"
+    }
+  }
 }
 set misses 0
 foreach key [lsort [array names used]] {
