@@ -287,7 +287,10 @@ KLayout DRC or LVS, and no drop analysis of the stubs and the channel grid.
 Scan shift was not timed, so the chain from copy 0 into copy 1 is untimed,
 and neither was TT. The top has no testbench and no equivalence run. The
 1,191 hold buffers end mostly at input registers fed from the ports (80 ps
-least input delay) and at 134 descriptor registers fed by the copies; which
-paths needed them was not traced. The budget reading of an output takes the
+least input delay) and at 134 descriptor registers fed by the copies. On
+``cpl_data_q[5]`` the routed layout keeps 111.9 ps of hold slack at SS and
+83.1 ps at FF behind three hold buffers that add 87 ps at SS, so these
+buffers answer the estimates of the earlier steps and are no longer needed.
+The other paths were not traced. The budget reading of an output takes the
 latest arrival and the worst slack through the pin, which can come from two
 different paths and then reads less time used than there is.
