@@ -28,9 +28,11 @@ columns.sort()
 if not columns:
     sys.exit(f"no M7 supply straps in {source}")
 
-obstruction = re.search(r"^    LAYER M7 ;\n     RECT  0 0 (\S+) (\S+) ;\n", text, re.M)
-if not obstruction or float(obstruction.group(1)) != width or float(obstruction.group(2)) != height:
-    sys.exit(f"{source} has no single M7 obstruction over the whole block")
+# the abstract leaves the straps open already; the columns below them are
+# opened too, so its M7 obstruction is written anew
+obstruction = re.search(r"^    LAYER M7 ;\n(     RECT  .*;\n)+", text, re.M)
+if not obstruction:
+    sys.exit(f"{source} has no M7 obstruction")
 
 # strips between the columns, and over each column above its strap
 rectangles = []

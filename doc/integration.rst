@@ -316,7 +316,14 @@ Metal stack
 
 The block uses M1 to M7 only and contains no shape or via above M7. Its grid is
 M1 rails with M6 and M7 straps, and its signals use M2 to M7. The abstract
-obstructs M1 to M7 over the whole block, and chip wiring must run around it.
+obstructs M1 to M6 over the whole block, and M7 everywhere but over the supply
+straps. Each M7 strap of ``VDD`` and ``VSS`` is left open with 72 nm around it
+(the M7 spacing of wide metal), so that the chip's supply vias and stubs can
+land on it without a short against the obstruction. The 2.15 um between a
+strap's end and the outline stay obstructed, since on the 850 MHz layout two
+south columns and on the 1 GHz layout four north columns carry signal wires.
+``make handoff`` checks on the GDS that the openings hold no other metal
+(``scripts/check_openings.py``). Chip wiring must run around the block.
 
 Two copies
 ----------

@@ -203,8 +203,22 @@ handoff_arrivals := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/imola_cq
 handoff_sdc_func := constraints/func.sdc constraints/imola_cqs.sdc
 handoff_sdc_shift := constraints/shift.sdc
 
-.PHONY: handoff check-views check-views-case
-handoff: $(handoff_views) check-views check-views-case
+.PHONY: handoff check-views check-views-case check-openings check-openings-case
+handoff: $(handoff_views) check-views check-views-case check-openings check-openings-case
+
+# the abstract's M7 obstruction leaves the supply straps open, and the
+# openings must hold no other metal of the GDS; the check must fail on a GDS
+# with one M7 box beside a strap
+check-openings: $(HANDOFF_DIR)/imola_cqs.lef $(HANDOFF_DIR)/imola_cqs.gds
+	$(DRC_PYTHON) scripts/check_openings.py $^ > $(HANDOFF_WORK)/openings.log 2>&1 || { cat $(HANDOFF_WORK)/openings.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/openings.log
+
+check-openings-case: $(HANDOFF_DIR)/imola_cqs.lef $(HANDOFF_DIR)/imola_cqs.gds
+	@mkdir -p $(HANDOFF_WORK)/cases
+	$(DRC_PYTHON) tests/cases/metal_in_opening.py $^ $(HANDOFF_WORK)/cases/metal_in_opening.gds
+	! $(DRC_PYTHON) scripts/check_openings.py $(HANDOFF_DIR)/imola_cqs.lef $(HANDOFF_WORK)/cases/metal_in_opening.gds \
+	  > $(HANDOFF_WORK)/cases/metal_in_opening.log 2>&1
+	grep -q '^FAIL check_openings: 1 M7 shapes of other nets inside the openings' $(HANDOFF_WORK)/cases/metal_in_opening.log
 
 $(HANDOFF_DIR)/imola_cqs.gds: $(flow_results)/6_final.gds
 	@mkdir -p $(@D)

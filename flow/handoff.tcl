@@ -206,3 +206,73 @@ if { [info exists ::env(HANDOFF_MODE)] } {
 # abstract
 read_db $::env(HANDOFF_DB)
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT)
+
+# The bloated M7 obstruction also covers the supply straps, so a chip router
+# reads every via or stub that lands on them as a short. The obstruction is
+# rewritten to leave each M7 supply strap open, grown by the wide-metal M7
+# spacing. The columns between the straps' ends and the outline stay
+# obstructed, because some of them carry signal wires.
+# scripts/check_openings.py confirms on the GDS that the openings hold no
+# other metal.
+set clearance [expr { [info exists ::env(HANDOFF_M7_CLEARANCE)] ? $::env(HANDOFF_M7_CLEARANCE) : 0.072 }]
+set channel [open $::env(HANDOFF_OUT)]
+set text [read $channel]
+close $channel
+
+if { ![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height] } {
+  utl::error FLW 310 "abstract: no SIZE"
+}
+set openings {}
+foreach net {VDD VSS} {
+  if { ![regexp "\n  PIN $net\n(.*?)\n  END $net\n" $text -> pin] } {
+    utl::error FLW 311 "abstract: no pin $net"
+  }
+  set layer ""
+  foreach line [split $pin "\n"] {
+    if { [lindex $line 0] eq "LAYER" } {
+      set layer [lindex $line 1]
+    } elseif { [lindex $line 0] eq "RECT" && $layer eq "M7" } {
+      lassign [lrange $line 1 4] left bottom right top
+      lappend openings [list [expr { $left - $clearance }] [expr { $bottom - $clearance }] \
+        [expr { $right + $clearance }] [expr { $top + $clearance }]]
+    }
+  }
+}
+if { [llength $openings] == 0 } {
+  utl::error FLW 312 "abstract: no M7 supply straps"
+}
+
+set whole "\n    LAYER M7 ;\n     RECT  0 0 $width $height ;\n"
+set at [string first $whole $text]
+if { $at < 0 || [string first $whole $text [expr { $at + 1 }]] >= 0 } {
+  utl::error FLW 313 "abstract: no single M7 obstruction over the block"
+}
+
+set rectangles {}
+set edge 0.0
+foreach opening [lsort -real -index 0 $openings] {
+  lassign $opening left bottom right top
+  if { $left > $edge } {
+    lappend rectangles [list $edge 0 $left $height]
+  }
+  if { $bottom > 0 } {
+    lappend rectangles [list $left 0 $right $bottom]
+  }
+  if { $top < $height } {
+    lappend rectangles [list $left $top $right $height]
+  }
+  set edge [expr { max($edge, $right) }]
+}
+if { $edge < $width } {
+  lappend rectangles [list $edge 0 $width $height]
+}
+set lines "\n    LAYER M7 ;\n"
+foreach rectangle $rectangles {
+  append lines [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$rectangle]
+}
+set text [string replace $text $at [expr { $at + [string length $whole] - 1 }] $lines]
+set channel [open $::env(HANDOFF_OUT) w]
+puts -nonewline $channel $text
+close $channel
+utl::info FLW 314 "abstract: [llength $openings] M7 supply straps left open, [llength $rectangles] obstruction rectangles"
+
