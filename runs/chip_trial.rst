@@ -270,12 +270,22 @@ Findings
 - The tree builder balances the top's registers against the copies'
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, at the slow
   corner. At FF the copies' registers come 11 to 44 ps after the top's.
-- The abstract's M7 obstruction covers the copies' own supply straps and the
+- The abstract's M7 obstruction covered the copies' own supply straps and the
   2.15 um from their ends to the outline, so any M7 connection to them is a
   short for the router. An abstract whose obstruction keeps 72 nm clear of
   each strap and of the column below it removes all 150 markers, and the
   copies' GDS is free there. At the north ends four VSS columns hold signal
   wires, so the opening must stay on the south side.
+- Since commit 2040dc8 the delivered abstract leaves every M7 supply strap
+  open with 72 nm around it, which serves the chip's supply vias from above
+  (Integration notes, Metal stack), and ``make handoff`` checks the openings
+  on the GDS. The columns below the straps stay obstructed, because the
+  850 MHz layout has signal wires in two south columns. Run again with that
+  abstract, the trial gave the same 150 shorts with the abstract as delivered,
+  since its M7 stubs cross the columns, and none with the columns opened by
+  ``chip/open_supply_columns.py``; ``make chip-checks`` passed with both. A
+  chip on the cut stack, which has no V7, must therefore open the free
+  columns itself, as this trial does.
 - The combinational AHB fan-out to two copies 270 um apart leaves the fabric
   600 ps of the block's 1,100 ps, with the AHB port between the copies.
 

@@ -61,9 +61,12 @@ between earlier tree variants, so they are not margins; the `tick_1us` port
 buffer is not beside its pin; DRC beyond sign-off's 71 windows is recorded in
 runs/drc_windows.rst. A trial top of two 1 GHz copies (`make chip-trial`, run
 record Chip trial) routed from the abstract and the SS and FF models with every
-copy interface within its budget, but the abstract's M7 obstruction covers the
-copies' own supply straps, so the router marks each M7 connection to them as a
-short.
+copy interface within its budget. It found that release 1.1's abstract
+obstructs the copies' own M7 supply straps, so that the router marks each M7
+connection to them as a short. Main (2040dc8) leaves the straps open in the
+abstract and checks the openings on the GDS; the columns between the straps'
+ends and the outline stay obstructed, so a chip on the cut stack opens the
+free ones itself, as the trial does.
 
 ## Release 1.0.1
 
