@@ -183,13 +183,16 @@ drc_count = $(DRC_PYTHON) scripts/drc_windows.py --def $(CHECK_DEF) $(addprefix 
 
 # A draw whose folder holds a report is not run again. The count refuses a
 # draw of another DEF, so the folders must be removed after a new layout.
+# A draw that fails does not stop the others, because its windows were
+# checked all the same. The count reads its report and fails on it.
 .PHONY: drc-draws
 drc-draws:
+	@mkdir -p $(BUILD)/signoff
 	@for seed in $(DRC_SEEDS); do \
 	  [ -f $(BUILD)/signoff/drc_$$seed/report.json ] && continue; \
 	  if [ $$seed = default ]; then draw=""; else draw="--seed $$seed"; fi; \
 	  signoff run signoff/$(TOP).toml --only drc $$draw --out $(BUILD)/signoff/drc_$$seed -j $(DRC_JOBS) \
-	    > $(BUILD)/signoff/drc_$$seed.log 2>&1 || { tail -3 $(BUILD)/signoff/drc_$$seed.log; exit 1; }; \
+	    > $(BUILD)/signoff/drc_$$seed.log 2>&1 || tail -3 $(BUILD)/signoff/drc_$$seed.log; \
 	done
 	@mkdir -p $(DRC_CASES)
 	@$(DRC_PYTHON) tests/cases/bad_draws.py $(BUILD)/signoff/drc_$(firstword $(DRC_SEEDS)) $(DRC_CASES)

@@ -118,6 +118,11 @@ class Grid:
         return [index for index in range(count)
                 if low >= origin + index * pitch - slack and high <= origin + (index + 1) * pitch + slack]
 
+    def locate(self, x, y):
+        column = min(max(int((x - self.die[0]) // self.width), 0), self.columns - 1)
+        row = min(max(int((y - self.die[1]) // self.height), 0), self.rows - 1)
+        return column, row
+
     def windows(self):
         return [(column, row) for row in range(self.rows) for column in range(self.columns)]
 
@@ -167,8 +172,23 @@ def read_draw(run, grid, layout_digest):
         fail(f"no {report}")
     data = json.loads(report.read_text())
     drc = data.get("checks", {}).get("drc")
-    if drc is None or drc.get("status") != "pass":
-        fail(f"{report} has no passing drc check")
+    if drc is None or drc.get("status") not in ("pass", "fail"):
+        fail(f"{report} has no drc check that ran")
+    figures = drc.get("figures", {})
+    if "drc_violations" not in figures or "drc_stock_markers" not in figures:
+        fail(f"{report} does not count the markers of the deck")
+    judged = figures["drc_violations"]["value"]
+    stock = figures["drc_stock_markers"]["value"]
+
+    # A draw with judged markers still checked its windows, so it counts.
+    # Any other failure of the drc check leaves the draw unread.
+    failed = [item["name"] for item in drc.get("items", []) if item.get("status") != "pass"]
+    broken = {name.split("/", 1)[1] for name in failed if name.startswith("rule/")}
+    others = [name for name in failed if not name.startswith("rule/")]
+    if others:
+        fail(f"{report}: the drc check failed on {' '.join(others)}")
+    if (drc["status"] == "fail") != bool(broken) or bool(broken) != (judged > 0):
+        fail(f"{report}: drc {drc['status']} with {judged} judged markers in {len(broken)} failing rules")
     defs = [value for name, value in data.get("inputs", {}).items() if name.endswith(".def")]
     if defs != [layout_digest]:
         fail(f"{run} checked another DEF than the one given")
@@ -186,7 +206,29 @@ def read_draw(run, grid, layout_digest):
     windows = [place_window(path, grid) for path in files]
     if len(set(windows)) != len(windows):
         fail(f"{run}: {len(windows)} window files hold only {len(set(windows))} different windows")
-    return windows, drc["figures"]["drc_violations"]["value"]
+
+    markers = read_markers(run / "drc" / "violations.txt")
+    if len(markers) != judged + stock:
+        fail(f"{run / 'drc' / 'violations.txt'} lists {len(markers)} markers, the report counts {judged + stock}")
+    listed = sum(rule in broken for rule, _ in markers)
+    if listed != judged:
+        fail(f"{run / 'drc' / 'violations.txt'} lists {listed} markers in failing rules, the report counts {judged}")
+    return windows, markers, broken
+
+
+def read_markers(path):
+    if not path.is_file():
+        fail(f"no {path}")
+    markers = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        try:
+            markers.append((words[0], tuple(float(value) for value in words[1:])))
+        except (IndexError, ValueError):
+            words = []
+        if len(words) != 5:
+            fail(f"cannot read the marker '{line[:80]}' in {path}")
+    return markers
 
 
 # what each window holds
@@ -242,18 +284,33 @@ def main():
 
     times = Counter()
     markers = 0
+    rules = defaultdict(list)
+    judged_rules = set()
+    places = []
     for run in arguments.runs:
         run = Path(run)
-        windows, judged = read_draw(run, grid, layout_digest)
+        windows, found, broken = read_draw(run, grid, layout_digest)
         new = len(set(windows) - set(times))
         times.update(windows)
-        markers += judged
-        print(f"FIGURE {run.name} windows {len(windows)} new {new} judged_markers {judged}")
+        judged = [(rule, box) for rule, box in found if rule in broken]
+        markers += len(judged)
+        judged_rules |= broken
+        places += [(run.name, rule, box) for rule, box in judged]
+        for rule, count in Counter(rule for rule, _ in found).items():
+            rules[rule].append(count)
+        print(f"FIGURE {run.name} windows {len(windows)} new {new} judged_markers {len(judged)} "
+              f"stock_markers {len(found) - len(judged)}")
 
     held = contents(grid, macros, cells)
     total = grid.columns * grid.rows
     print(f"FIGURE windows_checked {len(times)} of {total}")
     print(f"FIGURE judged_markers {markers}")
+    for rule, counts in sorted(rules.items()):
+        print(f"NOTE rule {rule} {'judged' if rule in judged_rules else 'stock'} draws {len(counts)} "
+              f"markers {min(counts)} to {max(counts)}")
+    for name, rule, box in places:
+        column, row = grid.locate((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        print(f"NOTE judged {name} {rule} {' '.join(f'{value:g}' for value in box)} c{column:02d}r{row:02d}")
     kinds = defaultdict(lambda: [0, 0])
     for window in grid.windows():
         kinds[held[window]["kind"]][0] += 1
@@ -274,7 +331,9 @@ def main():
     if arguments.table:
         lines = [describe(grid, window, held[window], times[window]) for window in grid.windows()]
         Path(arguments.table).write_text("\n".join(lines) + "\n")
-    print("drc_windows: PASS" if markers == 0 else "drc_windows: FAIL")
+    if markers:
+        fail(f"judged markers in {' '.join(sorted(judged_rules))} ({markers} in all)")
+    print("drc_windows: PASS")
 
 
 main()

@@ -16,12 +16,15 @@ if not windows:
 report = json.loads((good / "report.json").read_text())
 
 
-def draw(name, keep=windows):
+markers = good / "drc" / "violations.txt"
+
+
+def draw(name, keep=windows, data=report):
     folder = out / name
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "drc").mkdir(parents=True)
-    (folder / "report.json").write_text(json.dumps(report))
-    for path in keep:
+    (folder / "report.json").write_text(json.dumps(data))
+    for path in keep + [markers]:
         (folder / "drc" / path.name).symlink_to(path)
     return folder
 
@@ -46,10 +49,36 @@ folder = draw("window_twice", keep=[windows[0]] + windows[2:])
 (folder / "drc" / windows[1].name).symlink_to(windows[0])
 
 # a draw of another layout
-folder = draw("other_def")
-for name in report["inputs"]:
+data = json.loads(json.dumps(report))
+for name in data["inputs"]:
     if name.endswith(".def"):
-        report["inputs"][name] = "0" * 64
-(folder / "report.json").write_text(json.dumps(report))
+        data["inputs"][name] = "0" * 64
+draw("other_def", data=data)
+
+# the GDS not held to the database
+data = json.loads(json.dumps(report))
+data["checks"]["drc"]["status"] = "fail"
+for item in data["checks"]["drc"]["items"]:
+    if item["name"] == "gds/wires":
+        item["status"] = "fail"
+draw("gds_differs", data=data)
+
+# one marker list line lost
+folder = draw("cut_markers")
+lines = markers.read_text().splitlines(keepends=True)
+(folder / "drc" / markers.name).unlink()
+(folder / "drc" / markers.name).write_text("".join(lines[:-1]))
+
+# one marker in a rule that stock blocks keep, which must fail the count
+# although the draw is counted
+data = json.loads(json.dumps(report))
+drc = data["checks"]["drc"]
+drc["status"] = "fail"
+drc["items"].append({"name": "rule/M2.S.1", "status": "fail", "text": "1 marker"})
+drc["figures"]["drc_violations"]["value"] += 1
+folder = draw("judged_marker", data=data)
+box = lines[0].split()[1:]
+(folder / "drc" / markers.name).unlink()
+(folder / "drc" / markers.name).write_text("".join(lines) + f"M2.S.1 {' '.join(box)}\n")
 
 print(f"bad draws written to {out}")
