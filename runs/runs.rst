@@ -201,6 +201,16 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,317 (sign-off cell area)
      - grade_1ghz.rst
+   * - DRC draws of the 850 MHz layout with fixed pins
+     - c3ae32f
+     - sign-off drc check alone, 35 draws, PASS
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 in 273 windows (deck, 35 draws)
+     - not read
+     - drc_windows.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and

@@ -56,8 +56,9 @@ What changed on the way, for both grades:
 
 Also open: at 1 GHz setup keeps 12.3 ps on the ingress clock-gate enables and
 the bank to scheduler skew (23.2 ps against 30) moved by 12 ps between tree
-variants; DRC beyond sign-off's 71 windows was drawn on the release 1.0 layout
-only; no chip-level layout has used either grade's views.
+variants; DRC beyond sign-off's 71 windows was drawn on the 850 MHz layouts
+only (273 of 352 windows over 35 draws of c3ae32f's layout, no judged marker,
+runs/drc_windows.rst); no chip-level layout has used either grade's views.
 
 ## Release 1.0.1
 
@@ -180,7 +181,7 @@ in runs/release.rst.
 | `make handoff` | the views for the chip in `build/LEVEL/handoff` (see the Integration notes), each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
 | `make handoff-grades` | the views of both levels, and their abstracts compared in size, pins and supply shapes (`make check-abstracts`, which must fail on an abstract with one strap cut short) |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
-| `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold (needs the klayout Python module, `PYTHON_EXE`) |
+| `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold and the markers by rule; a draw with judged markers is counted and fails the count (needs the klayout Python module, `PYTHON_EXE`) |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
 | `make own-checks`, `make own-checks-selftest` | the project's own checks on the final layout, and each of them on a bad input |
