@@ -80,11 +80,12 @@ rebuilds the same final DEF (sha256 59c7cc55...). What changed:
   hold gaps of release 1.0's reading are traced in runs/handoff.rst.
 - DRC coverage: 41 draws of the drc check alone on the release layout checked
   278 of the die's 352 windows, with no marker in a rule that stock blocks
-  keep. The 74 windows never drawn are listed by what they hold in
-  runs/drc_windows.rst: 47 lie wholly over macros (black boxes in the GDS), 11
-  on macro edges, 5 hold standard cells and 11 only the grid, taps, decaps and
-  fill. The draws were stopped by time, four draws in a row having added
-  nothing, not by a run of five.
+  keep. Of the 74 windows never drawn, 47 lie wholly over macros (black boxes
+  in the GDS), 11 on macro edges, 5 hold standard cells and 11 only the grid,
+  taps, decaps and fill. The draws were stopped by time, four draws in a row
+  having added nothing, not by a run of five. runs/drc_windows.rst keeps these
+  figures in its section Release 1.0 and lists the undrawn windows of the
+  layout on main.
 - The placed size is stated in sign-off's terms beside the plan's corrected
   figure (runs/sizing.rst).
 
