@@ -251,6 +251,16 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 150 (router), all supply stubs against the abstract's M7 obstruction; 0 with the obstruction opened
      - 69,384
      - chip_trial.rst
+   * - DRC draws of the 850 MHz layout with fixed pins
+     - c3ae32f
+     - sign-off drc check alone, 35 draws, PASS
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 in 273 windows (deck, 35 draws)
+     - not read
+     - drc_windows.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and

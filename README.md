@@ -58,8 +58,9 @@ What changed against release 1.0.1, for both grades:
 Open: at 1 GHz the clock tree regrouped with the new pins, and its skew
 figures (25.5 ps, bank macros to scheduler 8.8 ps) moved by up to 12 ps
 between earlier tree variants, so they are not margins; the `tick_1us` port
-buffer is not beside its pin; DRC beyond sign-off's 71 windows is recorded in
-runs/drc_windows.rst. A trial top of two 1 GHz copies (`make chip-trial`, run
+buffer is not beside its pin; DRC beyond sign-off's 71 windows was drawn on
+the 850 MHz layout only (273 of 352 windows over 35 draws of c3ae32f's layout,
+no judged marker, runs/drc_windows.rst). A trial top of two 1 GHz copies (`make chip-trial`, run
 record Chip trial) routed from the abstract and the SS and FF models with every
 copy interface within its budget. It found that release 1.1's abstract
 obstructs the copies' own M7 supply straps, so that the router marks each M7
@@ -88,11 +89,12 @@ rebuilds the same final DEF (sha256 59c7cc55...). What changed:
   hold gaps of release 1.0's reading are traced in runs/handoff.rst.
 - DRC coverage: 41 draws of the drc check alone on the release layout checked
   278 of the die's 352 windows, with no marker in a rule that stock blocks
-  keep. The 74 windows never drawn are listed by what they hold in
-  runs/drc_windows.rst: 47 lie wholly over macros (black boxes in the GDS), 11
-  on macro edges, 5 hold standard cells and 11 only the grid, taps, decaps and
-  fill. The draws were stopped by time, four draws in a row having added
-  nothing, not by a run of five.
+  keep. Of the 74 windows never drawn, 47 lie wholly over macros (black boxes
+  in the GDS), 11 on macro edges, 5 hold standard cells and 11 only the grid,
+  taps, decaps and fill. The draws were stopped by time, four draws in a row
+  having added nothing, not by a run of five. runs/drc_windows.rst keeps these
+  figures in its section Release 1.0 and lists the undrawn windows of the
+  layout on main.
 - The placed size is stated in sign-off's terms beside the plan's corrected
   figure (runs/sizing.rst).
 
@@ -191,7 +193,7 @@ Release 1.0's figures are in runs/release.rst.
 | `make handoff-grades` | the views of both levels, and their abstracts compared in size, pins and supply shapes (`make check-abstracts`, which must fail on an abstract with one strap cut short) |
 | `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins; the committed list came from the 850 MHz placement with the pin placer choosing inside each side's region (`PIN_POSITIONS=` builds that way) |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
-| `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold (needs the klayout Python module, `PYTHON_EXE`) |
+| `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold and the markers by rule; a draw with judged markers is counted and fails the count (needs the klayout Python module, `PYTHON_EXE`) |
 | `make chip-trial`, `make chip-checks` | a trial top of two 1 GHz copies laid out from their hand-off views to detailed route in `build/chip`, and its checks (`make chip-checks-case` runs each on its bad input); outside CI, see the run record Chip trial |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
