@@ -361,3 +361,21 @@ Not run or open:
   (skew 61.9 to 25.5 ps). Earlier tree variants moved the bank to scheduler
   skew by up to 12 ps, so those figures are not margins.
 - No chip-level layout has used either grade's views.
+
+Views after release 1.1
+-----------------------
+
+After release 1.1 the chip trial (chip_trial.rst) found that the abstract's
+M7 obstruction covered the block's own supply straps. Commit 2040dc8 leaves
+each M7 supply strap open with 72 nm around it and checks the openings on the
+GDS. On a fresh clone of 788a387 with an empty ``HOME`` and an empty build
+folder, ``make final`` at both levels rebuilt the release 1.1 layouts (final
+DEFs bde316e7... and 9f6abf2a...), sign-off's timing group passed on both
+(8 checks each; setup +84.4 and +38.8 ps at SS, hold +8.6 and +14.6 ps at
+FF), and ``make handoff-grades`` passed in 25 min 4 s: 136 comparisons with
+the flat block at each grade, ``check_views`` at SS and FF, ``check_openings``
+at both grades (75 straps open, no other M7 inside), the abstracts alike in
+size, 554 pins and 75 M7 supply shapes, and every bad input caught, the GDS
+with one M7 box beside a strap among them. The whole sign-off command was not
+run again, since the layouts are release 1.1's. This hand-off is not named a
+release.

@@ -31,6 +31,10 @@ views passed every comparison with the flat block and every reading, and the
 two abstracts are alike in size, 554 pins and 75 M7 supply shapes, in 53
 minutes (runs/release.rst, section Release 1.1). An earlier release-bar run of
 98ac0cd and its hand-off at 84a831e gave the same layouts and results.
+After the release, the abstract was changed to leave the M7 supply straps open
+(2040dc8); a fresh clone of 788a387 rebuilt the same layouts, passed sign-off's
+timing group at both levels and `make handoff-grades` (runs/release.rst,
+section Views after release 1.1). That hand-off is not named a release.
 
 What changed against release 1.0.1, for both grades:
 
