@@ -4,17 +4,25 @@ SHELL := /bin/bash
 comma := ,
 
 # sign-off level: the 850 MHz grade or the 1 GHz grade of the same design,
-# each built in a folder of its own
+# or functional ECO 1 on either grade's routed database, each built in a
+# folder of its own
 LEVELS := imola_cqs imola_cqs_1ghz
+ECO_LEVELS := imola_cqs_eco1 imola_cqs_1ghz_eco1
 LEVEL ?= imola_cqs
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL is $(LEVEL), one of $(LEVELS) expected)
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
+$(error LEVEL is $(LEVEL), one of $(LEVELS) $(ECO_LEVELS) expected)
 endif
 
-# core_clk period of each level in ps, as its limits give it
+# grade of each level
+grade_of_imola_cqs_eco1 := imola_cqs
+grade_of_imola_cqs_1ghz_eco1 := imola_cqs_1ghz
+ECO_GRADE := $(grade_of_$(LEVEL))
+GRADE := $(or $(ECO_GRADE),$(LEVEL))
+
+# core_clk period of each grade in ps, as its limits give it
 core_period_imola_cqs := 1176
 core_period_imola_cqs_1ghz := 1000
-export CORE_PERIOD := $(core_period_$(LEVEL))
+export CORE_PERIOD := $(core_period_$(GRADE))
 export LEVEL
 
 # design, as design.json lists it
@@ -26,6 +34,16 @@ MACRO_MODELS := $(foreach macro,$(MACROS),macros/$(macro).v)
 BENCH_TOP := $(call read_design,["bench"]["top"])
 BENCH_FILES := $(call read_design,["bench"]["files"])
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# an ECO level builds the released RTL and testbench with the ECO's patches
+# applied, in a copy of its own, and runs the ECO's added bench runs too
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_SRC := build/$(LEVEL)/src
+ifneq ($(ECO_GRADE),)
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+BENCH_RUNS += $(shell sed -e '/^\s*$$/d' -e 's/ /,/g' eco/bench_runs.txt)
+endif
 CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 RESET_PORTS := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(reset["port"] for reset in [design["reset"]] + (design.get("more_resets") or [])))')
 PERIOD_NS := $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
@@ -118,13 +136,25 @@ $(BENCH_DIR)/inputs.sha256: FORCE
 bench: $(BENCH_DIR)/passed
 
 # design file of the level: the 1 GHz grade reads design.json with its own
-# core period, written into its build folder
+# core period, and an ECO level the patched copy and the added bench runs,
+# each written into its build folder
 LEVEL_DESIGN := $(if $(filter imola_cqs,$(LEVEL)),design.json,build/$(LEVEL)/design.json)
 
 build/imola_cqs_1ghz/design.json: design.json Makefile
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["clocks"][0].update(period_ns=$(PERIOD_NS), target_ns=$(PERIOD_NS)); \
+	  json.dump(design, sys.stdout, indent=2); print()' > $@
+
+$(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: design.json eco/bench_runs.txt Makefile
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["clocks"][0].update(period_ns=$(PERIOD_NS), target_ns=$(PERIOD_NS)); \
+	  source = lambda name: "build/$*/src/" + name if name.startswith(("rtl/", "tb/")) else name; \
+	  design["files"] = [source(name) for name in design["files"]]; \
+	  design["bench"]["files"] = [source(name) for name in design["bench"]["files"]]; \
+	  design["model"] = source(design["model"]); \
+	  design["bench"]["plusargs"] += [line.strip() for line in open("eco/bench_runs.txt") if line.strip()]; \
 	  json.dump(design, sys.stdout, indent=2); print()' > $@
 
 # continuous integration: flow/flow.mk names its targets and the layout for
@@ -134,11 +164,13 @@ CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
 ci_checks_imola_cqs := lock,design,bench,coverage,mutants
 ci_checks_imola_cqs_1ghz := lock,design
+ci_checks_imola_cqs_eco1 := design,bench,coverage,mutants
 
 .PHONY: ci ci-level
 ci:
 	$(MAKE) --no-print-directory LEVEL=imola_cqs ci-level
 	$(MAKE) --no-print-directory LEVEL=imola_cqs_1ghz ci-level
+	$(MAKE) --no-print-directory LEVEL=imola_cqs_eco1 ci-level
 
 ci-level: $$(CI_FLOW_TARGETS) equiv $$(EARLY_LAYOUT) $(LEVEL_DESIGN)
 	signoff run signoff/$(LEVEL).toml --only $(ci_checks_$(LEVEL)) -j 8 --out $(BUILD)/signoff/ci
@@ -152,14 +184,14 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-level
 signoff:
-	status=0; for level in $(LEVELS); do \
+	status=0; for level in $(LEVELS) $(ECO_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; exit $$status
 
 signoff-level: final bench $(LEVEL_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks $(if $(ECO_GRADE),check-eco-floorplan) || status=1; \
 	  exit $$status
 
 # worst setup slack by path class at SS, from the sign-off runs of both levels
@@ -193,6 +225,7 @@ FORCE:
 include tools/tools.mk
 include tools/views.mk
 -include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include chip/chip.mk
 include tools/chip.mk

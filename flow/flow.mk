@@ -90,7 +90,10 @@ $(eval $(call flow_stage,5_1_grt,$(flow_results)/4_cts.odb $(flow_objects)/route
 $(eval $(call flow_stage,5_2_route,$(flow_results)/5_1_grt.odb flow/route_fill.tcl $(ROUTE_TOOL_TCL)))
 $(eval $(call flow_stage,5_3_fillcell,$(flow_results)/5_2_route.odb))
 $(eval $(call flow_stage,5_route,$(flow_results)/5_3_fillcell.odb))
+# an ECO level starts from its grade's routed database (eco/eco.mk)
+ifeq ($(ECO_GRADE),)
 $(eval $(call flow_stage,6_1_fill,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_objects)/final.settings))
+endif
 
 $(flow_results)/2_floorplan.odb: $(flow_results)/2_floorplan.sdc
 $(flow_results)/2_floorplan.sdc: $(flow_results)/2_1_floorplan.odb
@@ -107,8 +110,10 @@ $(flow_results)/4_cts.sdc: $(flow_results)/4_1_cts.odb
 $(flow_results)/5_route.sdc: $(flow_results)/5_1_grt.odb
 	$(flow_orfs) do-5_route.sdc
 
+ifeq ($(ECO_GRADE),)
 $(flow_results)/6_1_fill.sdc: $(flow_results)/5_route.sdc
 	$(flow_orfs) do-6_1_fill.sdc do-6_final.sdc
+endif
 
 # the final report writes the DEF, the netlist and the SPEF before the
 # timing of flow/final_timing.tcl, and the GDS is streamed from the DEF
@@ -305,7 +310,7 @@ compare_views = VIEWS_KIND=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_SDC=$(HA
 	VIEWS_LIBS="$(if $(filter flat,$(1)),$(call check_libs,$(3)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(3)_nldm_220122.lib.gz)" \
 	VIEWS_DIR=$(5) $(VIEWS_STA) -no_init -threads $(CHECK_THREADS) -exit scripts/compare_views.tcl
 compare_verdict = VIEWS_KIND=verdict VIEWS_RUNS="$(1)" VIEWS_DIR=$(2) VIEWS_EXCEPTIONS=$(or $(3),doc/integration.rst) \
-	VIEWS_GRADE=$(LEVEL) VIEWS_GRADES="$(LEVELS)" VIEWS_LIMIT=$(VIEWS_LIMIT) tclsh scripts/compare_views.tcl
+	VIEWS_GRADE=$(GRADE) VIEWS_GRADES="$(LEVELS)" VIEWS_LIMIT=$(VIEWS_LIMIT) tclsh scripts/compare_views.tcl
 
 $(HANDOFF_COMPARE)/%.model.tsv: $(handoff_views) scripts/compare_views.tcl
 	@mkdir -p $(@D)

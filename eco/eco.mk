@@ -1,0 +1,78 @@
+# functional ECO 1 on the routed database of each grade
+ifneq ($(ECO_GRADE),)
+
+# patched copy of the released RTL and testbench
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv)
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),patch --version | head -1;)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
+	rm -f $@
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(RTL_FILES) $(BENCH_FILES): $(ECO_SRC)/patched
+$(SYNTH_DIR)/inputs.sha256 $(BENCH_DIR)/inputs.sha256 $(EQ_DIR)/inputs.sha256: $(ECO_SRC)/patched
+
+.PHONY: eco-patches eco-patches-case
+eco-patches: $(ECO_SRC)/patched
+
+# a patch must not apply to sources that differ from the released ones in
+# its context
+eco-patches-case:
+	rm -rf $(BUILD)/cases/patch && mkdir -p $(BUILD)/cases/patch
+	cp -r rtl $(BUILD)/cases/patch/
+	sed -i 's/^  assign status_slot = status_ptr\[1:0\];/  assign status_slot = status_ptr[1:0] ^ 2'"'"'b01;/' \
+	  $(BUILD)/cases/patch/rtl/cqs_capsule.sv
+	! cmp -s rtl/cqs_capsule.sv $(BUILD)/cases/patch/rtl/cqs_capsule.sv
+	! patch -d $(BUILD)/cases/patch -p1 --fuzz=0 --batch --dry-run < eco/rtl.patch > $(BUILD)/cases/patch/patch.log 2>&1
+	grep -q 'FAILED' $(BUILD)/cases/patch/patch.log
+
+# the grade's routed database, built by its own level
+ECO_START := $(CURDIR)/build/$(ECO_GRADE)/flow/results/asap7/imola_cqs/base
+ECO_SETTINGS := $(CURDIR)/build/$(ECO_GRADE)/flow/objects/asap7/imola_cqs/base/vars.tcl
+
+.PHONY: eco-start
+eco-start:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) final $(ECO_SETTINGS)
+
+ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_START)/6_1_fill.sdc $(ECO_START)/6_final.sdc $(ECO_SETTINGS) \
+    eco/eco1.tcl $(ROUTE_TOOL_TCL)
+
+$(flow_objects)/eco.sha256: eco-start FORCE
+	$(call stamp,$(ECO_INPUTS),$(flow_router) -version; echo $(FLOW_THREADS);)
+
+# the edited database takes the place of the fill stage, so that the final
+# report and the GDS are made by the flow's own steps
+$(flow_results)/6_1_fill.odb: $(flow_objects)/eco.sha256
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	ECO_START_DB=$(ECO_START)/6_final.odb ECO_SDC=$(ECO_START)/6_1_fill.sdc ECO_SETTINGS=$(ECO_SETTINGS) \
+	  ECO_OUT=$@ ECO_REPORT=$(FLOW_BUILD)/eco1.rpt \
+	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit eco/eco1.tcl > $(FLOW_BUILD)/logs/eco1.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/eco1.log; exit 1; }
+	grep -E '^eco1:' $(FLOW_BUILD)/eco1.rpt
+
+$(flow_results)/6_1_fill.sdc: $(flow_results)/6_1_fill.odb
+	cp $(ECO_START)/6_1_fill.sdc $@
+	cp $(ECO_START)/6_final.sdc $(flow_results)/6_final.sdc
+
+# the floorplan check on the edited layout, with the grade's settings
+.PHONY: check-eco-floorplan
+check-eco-floorplan: $(flow_results)/6_final.def
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_SETTINGS=$(ECO_SETTINGS) CHECK_STAGE=place CHECK_DESIGN=$(flow_results)/6_final.odb \
+	  $(flow_router) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL) ' $(CHECK_DIR)/floorplan.log; tail -1 $(CHECK_DIR)/floorplan.log; \
+	  [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/floorplan.log
+
+# continuous integration builds no layout of an ECO level: the patched
+# netlist stands in for the early run
+CI_FLOW_TARGETS := eco-patches eco-patches-case
+EARLY_LAYOUT := $(SYNTH_NETLIST)
+
+endif
