@@ -8,7 +8,7 @@ gds = "build/imola_cqs_eco1/flow/results/asap7/imola_cqs/base/6_final.gds"
 
 # functional ECO 1 on the routed database of the 850 MHz grade
 [frozen]
-start = "build/imola_cqs/flow/results/asap7/imola_cqs/base/6_final.odb"
+start = "build/imola_cqs/flow/results/asap7/imola_cqs/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the chip keeps the released grade's floorplan, pins and clock tree, so the change is made by adding cells and rerouting their nets only"
 
