@@ -6,9 +6,10 @@ on a fresh clone of commit 79a4dce, with an empty ``HOME`` and an empty build
 folder (a link to a new folder under ``/var/cache``). The run rebuilt the
 design from synthesis to GDS, ran the testbench, the whole sign-off command with
 the release bars and then every project check, in 25 min 50 s while other runs
-shared the machine. ``make handoff`` in the same clone then wrote the views and
-read them back in 21 s. Its SS model is the same file as the one read in
-runs/handoff.rst.
+shared the machine. Sign-off judged both modes at SS, TT and FF. No tag marks
+the release in the repository, and the commit names it. ``make handoff`` in the
+same clone then wrote the views and read them back in 21 s. Its SS model is
+the same file as the one read in runs/handoff.rst.
 
 ::
 
@@ -21,11 +22,12 @@ The lock check was not applicable in that clone, because the clone stands
 outside the project's folder and the check finds no locked copy to compare.
 The lock was compared (2 of 2 items) in the whole runs of the project's
 checkout (1e6ccb0, ac4a7de) and of the fresh clones of d6ba17b and 4412415
-that were placed where the lock is found. No fault, frozen
-database, rebuilt view or antenna rule applies to this block. The final DEF of
-the release clone is the same file (sha256 59c7cc55...) as that of the record
-run of ac4a7de and of the twenty DRC draws in drc_windows.rst. The GDS files
-differ only in the dates of their records.
+that were placed where the lock is found. No fault, frozen database, rebuilt
+view or antenna rule applies to this block (the kit has no antenna rules), and
+the block is flat, so it has no hierarchy levels. The final DEF of the release
+clone is the same file (sha256 59c7cc55...) as that of the record run of
+ac4a7de and of the twenty DRC draws in drc_windows.rst. The GDS files differ
+only in the dates of their records.
 
 First release-bar run
 ---------------------
@@ -122,17 +124,55 @@ Not run or open
 ---------------
 
 - The DRC deck checked 71 windows in the release run, and 278 of the
-  352 windows over 41 draws of the same layout (drc_windows.rst).
+  352 windows over 41 draws of the same layout (drc_windows.rst). The other
+  74 windows were not drawn on the release layout.
 - Setup at the SRAM pins, power and static drop rest on the SRAMs' typical-only
   views and on the macro power of the Specification. They are estimates.
-- The static drop holds for the bump plan of the Integration notes only.
+- The static drop holds for the bump plan of the Integration notes (section
+  Power and bumps) only.
 - LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
+- No chip-level layout has used the hand-off views. They were compared with
+  the flat block in a top of two copies without a clock tree of its own
+  (handoff.rst).
+- Sign-off counts 40,923 placed cells (every standard cell but taps, fill and
+  decap). With 4,876 tap cells and the 18 macros the layout holds 45,817
+  instances, against the plan's corrected figure of about 45,000
+  (sizing.rst).
+- Eight mutants survive, five of them argued to change nothing at the ports
+  and three timing only (Verification, section Mutants). Control logic stands
+  at 75%, one mutant above its 70% bar.
+- The stream inputs read 6 to 12 ps more setup slack in the models than at
+  sign-off and the scan outputs 14 ps less. Neither is traced path by path.
 
 Release 1.0.1
 -------------
 
 Release 1.0.1 is commit 29a71b4. It changes the hand-off views, the notes and
-the records, not the layout. On a fresh clone of that commit with an empty
+the records, not the layout:
+
+- Each timing model (SS, TT, FF) is timed against the flat block, netlist and
+  SPEF of the same layout, in a top of two copies under one set of top
+  constraints. Every interface, direction and check is within 5 ps of the flat
+  block, or within the bound of an exception stated in the Integration notes
+  (section Models against the flat block). The model writer's missing arcs
+  from output pins had left the credit and SQ-head inputs up to 16.7 ps
+  optimistic, and the models are now raised to the block's own checks.
+- Scan shift has timing models at SS and FF, read in the same top.
+- The Integration notes say how sign-off refers the port budgets (the
+  reference register's derated arrival), with the figures per interface, and
+  which view the chip reads in which mode. The ``core_rst_n`` and descriptor
+  hold gaps of release 1.0's reading are traced in handoff.rst.
+- 41 draws of the drc check alone on the release layout checked 278 of the
+  die's 352 windows, with no marker in a rule that stock blocks keep. Of the
+  74 windows never drawn, 47 lie wholly over macros (black boxes in the GDS),
+  11 on macro edges, 5 hold standard cells and 11 only the grid, taps, decaps
+  and fill. The draws were stopped by time, after four draws in a row had
+  added nothing, not by a run of five. drc_windows.rst keeps these figures in
+  its section Release 1.0 and lists the undrawn windows of the current layout.
+- The placed size is stated in sign-off's terms beside the plan's corrected
+  figure (sizing.rst).
+
+On a fresh clone of that commit with an empty
 ``HOME`` and an empty build folder, outside the project's folder, one command
 ran in 20 min 3 s::
 
@@ -155,6 +195,10 @@ east, a model check table moved by 20 ps)::
 
 The whole sign-off command was not run again for 1.0.1, since the layout and
 the constraints that it judges are those of release 1.0.
+
+The second sign-off level, ``imola_cqs_1ghz``, was built beside the 850 MHz
+level and is not part of this release. The 850 MHz layout changed after it
+(V5 rows, fixed pins), so release 1.1 carries both grades.
 
 Release 1.1 candidate
 ---------------------
@@ -229,7 +273,7 @@ against the release:
   raised for that case (commit 649a1ad) the same clone's views passed
   (136 comparisons, ``check_views`` at SS and FF, both bad-input cases
   caught). The 1 GHz views failed six comparisons, which were later traced
-(handoff.rst, section The 1 GHz grade)::
+  (handoff.rst, section The 1 GHz grade)::
 
       FAIL views_flat_func_ahb_out_min_SS model 67.6 flat 75.0 difference -7.4 within 5.0
       FAIL views_flat_func_tick_in_min_SS model 69.2 flat 64.0 difference +5.2 within 5.0
@@ -270,14 +314,33 @@ read both grades' views in 15 min 27 s: 136 comparisons with the flat block
 at each grade passed (the six ``tick_1us`` rows of the 1 GHz grade within
 their listed bounds), ``check_views`` passed at SS and FF at both grades,
 every bad input was caught, and the abstracts were alike in size, 554 pins
-and 75 M7 supply shapes. The runs that led to it follow.
+and 75 M7 supply shapes. The command took 53 minutes in all. The runs that
+led to it follow.
+
+Against release 1.0.1, both grades change as follows:
+
+- The constraints take the core period from the level (1,176 or 1,000 ps),
+  and the crossing bounds, the tick and the scan port budgets follow it. The
+  port budgets and the 200 ps ``core_rst_n`` budget are the same at both
+  grades. The core of 214.812 x 152.28 um is fixed for both.
+- Every single V5 cut of the grid's via stacks is a row of three or five cuts
+  (c70b3af), with the straps, shares and bump feed points unchanged. This took
+  the static drop on VSS from 3.02% to 2.82% at 1 GHz and from 2.57% to 2.41%
+  at 850 MHz.
+- The 1 GHz grade repairs hold to 20 ps and puts BUFx6f leaf buffers at the
+  macro clock pins (grade_1ghz.rst, with the path classes of the placed trial
+  and every attempt). The review of the grade's budgets gave five findings,
+  which the Design review lists with their runs (rows 28 to 32).
+- The pins and the views change as the two fixes of the candidate below
+  describe.
 
 The faults of the candidate were fixed in two steps, neither of which touches
 the RTL, the constraints or the grid:
 
-- The pins of both grades are fixed at one committed list of positions,
-  written from the 850 MHz placement (c3ae32f, grade_1ghz.rst, section Pin
-  positions). The 850 MHz layout kept every figure of its record, and the
+- The pins of both grades are fixed at one committed list of positions
+  (``flow/pin_positions.txt``), written from the 850 MHz placement (c3ae32f,
+  grade_1ghz.rst, section Pin positions), which the floorplan check compares
+  port by port. The 850 MHz layout kept every figure of its record, and the
   1 GHz layout was built again with the 850 MHz pins and signed off whole.
 - The hand-off sessions time the inputs of a gate that carry one signal one by
   one, as sign-off's timer does (tools/views.tcl), and the exceptions table of
@@ -352,23 +415,29 @@ Not run or open:
   The Integration notes give the margin that the chip must leave on that port.
   A port buffer placed beside the pin would remove the gap; it was not tried,
   since it changes both layouts.
-- The DRC deck checked 71 windows of each layout in this run; further draws on
-  the current layouts are recorded in drc_windows.rst.
+- The DRC deck checked 71 windows of each layout in this run. Of the two
+  layouts only the 850 MHz one was drawn further. 35 draws of c3ae32f's
+  layout checked 273 of the 352 windows, with no judged marker
+  (drc_windows.rst).
 - Setup at the SRAM pins, power and static drop rest on the SRAMs'
   typical-only views and the macro power of the limits. They are estimates.
 - LVS traces the GDS to the cells' pins, because the kit has no LVS deck.
 - The 1 GHz clock figures came out of a tree that regrouped with the new pins
   (skew 61.9 to 25.5 ps). Earlier tree variants moved the bank to scheduler
-  skew by up to 12 ps, so those figures are not margins.
+  skew (8.8 ps in this run) by up to 12 ps, so those figures are not margins.
 - No chip-level layout has used either grade's views.
 
 Views after release 1.1
 -----------------------
 
-After release 1.1 the chip trial (chip_trial.rst) found that the abstract's
-M7 obstruction covered the block's own supply straps. Commit 2040dc8 leaves
-each M7 supply strap open with 72 nm around it and checks the openings on the
-GDS. On a fresh clone of 788a387 with an empty ``HOME`` and an empty build
+After release 1.1 a trial top of two 1 GHz copies (``make chip-trial``,
+chip_trial.rst) was routed from the abstract and the SS and FF models, with
+every copy interface within its budget. It found that the abstract's M7
+obstruction covered the copies' own supply straps, so that the router marked
+each M7 connection to them as a short. Commit 2040dc8 leaves each M7 supply
+strap open with 72 nm around it and checks the openings on the GDS. The
+columns between the straps' ends and the outline stay obstructed, so a chip
+on the cut stack opens the free ones itself, as the trial does. On a fresh clone of 788a387 with an empty ``HOME`` and an empty build
 folder, ``make final`` at both levels rebuilt the release 1.1 layouts (final
 DEFs bde316e7... and 9f6abf2a...), sign-off's timing group passed on both
 (8 checks each; setup +84.4 and +38.8 ps at SS, hold +8.6 and +14.6 ps at
@@ -379,3 +448,31 @@ size, 554 pins and 75 M7 supply shapes, and every bad input caught, the GDS
 with one M7 box beside a strap among them. The whole sign-off command was not
 run again, since the layouts are release 1.1's. This hand-off is not named a
 release.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fc880aa (merged by c1156a8), the last change to
+``rtl/``, which added simulation assertions in the scheduler outside
+synthesis. Every release since carries that RTL. An RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The figures
+below are those of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - synthesized cells and cell area
+     - 32,590 cells of 4,783 um2 with 7,445 registers, and 18 macros of 11,180 um2
+     - ``make synth``, ``build/synth/counts.rpt``
+   * - core at 52% utilization
+     - 214.81 x 152.28 um (32,712 um2)
+     - sign-off, commit 79a4dce
+   * - die
+     - 219.13 x 156.60 um (34,316 um2)
+     - sign-off, commit 79a4dce
+   * - placed cells, without fill, decap and tap
+     - 40,923
+     - sign-off, commit 79a4dce
