@@ -360,6 +360,30 @@ take it past 255 counts in ``CNT_OVF``. A scrub visits row ``tick mod 256`` of
 every status macro on each tick and sets any stamp older than 512 ticks to the
 tick count less 512, so ages never wrap.
 
+In the layouts of functional ECO 1 a host driver learns of a failed command
+without waiting for coalescing. A capsule whose CQE status field (dword 3,
+bits 31:17, which are descriptor bits 127:113) is not zero sets the
+solicited-event flag, as a threshold crossing does. The flag clears the count,
+and the queue's next capsule starts a new stamp with age 0. The phase tag
+(dword 3, bit 16) and the command identifier take no part. Capsules with a
+zero status field are coalesced as before, and the three conditions above set
+the flag as before. The rate, the latency, the ports and every other
+descriptor field are unchanged, and more pending (bit 161) still shows whether
+the queue held a further written response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - sign-off levels
+     - flag on a non-zero status field
+   * - release 1.1
+     - ``imola_cqs`` (850 MHz), ``imola_cqs_1ghz`` (1 GHz)
+     - no
+   * - functional ECO 1, release 1.2
+     - ``imola_cqs_eco1`` (850 MHz), ``imola_cqs_1ghz_eco1`` (1 GHz)
+     - yes
+
 Reset
 -----
 
