@@ -257,6 +257,13 @@ when the capsule takes the queue's last pending response. The flag clears the
 count. Both compares are "at least". Lowering a threshold below a queue's count
 therefore sets the flag on its next capsule.
 
+In the layouts of functional ECO 1 the flag is also set when the capsule's CQE
+status field (dword 3, bits 31:17) is not zero, so that the host learns of a
+failed command at once. The phase tag (bit 16) and the command identifier take
+no part. Like the other conditions, this flag clears the count, and the
+queue's next capsule starts a new stamp with age 0. The layouts of release 1.1
+do not carry this condition (section Functional ECO 1).
+
 A scrub visits row ``tick mod 256`` of each status table once per tick and clamps
 any stamp older than 512 ticks to an age of 512. Each row is visited once in 256
 ticks, which keeps ages below 768. An age therefore does not wrap under a
@@ -600,6 +607,63 @@ for logic and wire with no skew, and the reset paths from ``core_rst_n`` keep
 wire from the south pin. Scan shift is the same at both grades. The core of
 214.812 x 152.28 um is set for both grades, since the 1 GHz netlist at 52%
 would have widened the die by 0.27 um.
+
+Functional ECO 1
+----------------
+
+Functional ECO 1 adds the status condition of the solicited-event flag
+(section Coalescing and capsules, and Interface, section Coalescing) to both
+grades, as an ECO on their routed databases. Its levels, ``imola_cqs_eco1`` at
+850 MHz and ``imola_cqs_1ghz_eco1`` at 1 GHz, are those of release 1.2. The
+levels ``imola_cqs`` and ``imola_cqs_1ghz`` keep the layouts of release 1.1 and
+the old rule.
+
+The bank's status loop already sets the flag for a capsule offered with more
+pending 0, which is how a queue's last response is marked (Microarchitecture,
+section Bank). The capsule builder offers the status operation to the bank in
+cycle *a* + 2 with more pending in bit 0 of its argument (Microarchitecture,
+section Capsule builder). The ECO therefore changes only what the capsule
+builder offers. A capsule with a non-zero status field is offered with bit 0
+clear, and the bank's loop sets the flag and clears the count as for a last
+response. The queue's next capsule then finds a count of 0 and takes a new
+stamp with age 0. The bank's one-cycle loop (section Bank pipelines) is not
+touched.
+
+Each of the four held slots of the capsule builder gets a reduction of its 15
+status bits (the held entry's dword 3, bits 31:17), which gates the slot's
+more-pending bit on its way into the existing status-slot select. The gated
+bit goes nowhere else. The gate is placed ahead of the select so that the
+select still drives the long net to the status stage registers of the eight
+banks, and only short nets inside the capsule builder change. The reduction
+lengthens the path from the held entry's registers to those stage registers,
+and its slack is judged at both ECO levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - in ECO 1
+   * - capsule builder
+     - a reduction and gate for each of the four held slots, ahead of the status-slot select
+   * - registers
+     - none added, so the scan chains and the clock tree stay
+   * - bank status loop, bank crossbar
+     - unchanged
+   * - descriptor bit 161 (more pending)
+     - unchanged, from the capsule builder's own register, so it shows the true more pending
+   * - rate, 14-cycle idle latency, ports, other descriptor fields
+     - unchanged
+
+The RTL in ``rtl/`` stays as released. The change is the patch
+``eco/rtl.patch``, and the change of the reference model and testbench is the
+patch ``eco/bench.patch``. For the two ECO levels make applies both patches to
+a copy of the sources in the level's build folder (``build/LEVEL/src``).
+
+The layouts are made by an ECO script (``eco/eco1.tcl``) on each grade's
+routed database of release 1.1. It keeps the ports, pins, outline, placement
+and clock tree of that database, and no logic cell of it is moved or removed.
+The findings of the review of the ECO and their covers are rows 33 to 36 of
+the Design review.
 
 Floorplan
 ---------
