@@ -6,7 +6,9 @@ were given only the requirements and the plan. They worked concrete cases throug
 it step by step (area and pin counts, timing budgets across corners, the clock and
 power plans, and the design's own hazards) and reported only faults they could
 show with a failing case. Cases 24 to 27 come from a second review of the revised
-plan, and cases 28 to 32 from a review of the 1 GHz grade against its budgets.
+plan, cases 28 to 32 from a review of the 1 GHz grade against its budgets, and
+cases 33 to 36 from a review of functional ECO 1 at limits, errors and mode
+changes.
 
 Each fix is part of the Specification. Tests are named by testbench run and case
 (``run/case``). Where a run is named without a case, its figure or the reference
@@ -281,3 +283,42 @@ model's check of its descriptors covers the finding.
        levels.
      - Sign-off IR at both levels, and ``make check-abstracts``
        (runs/grade_1ghz.rst)
+   * - 33
+     - The testbench draws CQE dword 3 of each completion at random, so with
+       the ECO all but about one completion in 32,768 has a non-zero status
+       field and sets the flag. Coalescing by count and by age is then hardly
+       exercised.
+     - serious
+     - The patched testbench draws the status field as zero by default and
+       non-zero for 1 completion in 16 in the workload and random runs.
+       Directed cases set it, and the existing coalescing cases keep their
+       expected results.
+     - The ECO levels' testbench with the ``coalesce`` cases unchanged, and
+       mutants on the patched RTL (run: runs/eco1.rst)
+   * - 34
+     - Fill and decap cells listed under the exceptions of the frozen check
+       make that check fail at the ECO levels.
+     - serious
+     - Nothing is listed for fill and decap, and no logic cell of the starting
+       database is moved or removed.
+     - The frozen check of both ECO levels (run: runs/eco1.rst)
+   * - 35
+     - The DRC draws take their windows by seed and cannot be aimed at the
+       windows that the ECO changes. A change along the long net from the
+       status-slot select to the eight banks would touch windows across the
+       die.
+     - minor
+     - Each slot's bit is gated ahead of the existing select, so only short
+       nets inside the capsule builder change. The record lists the windows
+       with changed shapes and which of them were drawn.
+     - The ECO's DRC draws and their window list (run: runs/eco1.rst)
+   * - 36
+     - With the model and testbench change inside the RTL patch, one reading
+       of the rule would go into both the design and its check, and a mistake
+       in it would pass.
+     - minor
+     - The model and testbench changes are a patch of their own, written from
+       the Specification apart from the RTL patch. The lock is not extended
+       before the release.
+     - The two patches ``eco/rtl.patch`` and ``eco/bench.patch``
+       (run: runs/eco1.rst)
