@@ -432,6 +432,95 @@ at its earliest sinks and with less skew, and both grades stay inside the
      - 27.6
      - 13.0
 
+Drop-in check
+~~~~~~~~~~~~~
+
+A functional ECO is made on the routed layout of a grade and must leave the
+block a drop-in for that grade at the chip. The ECO level ``imola_cqs_eco1``
+stands in for ``imola_cqs``, and ``imola_cqs_1ghz_eco1`` for
+``imola_cqs_1ghz``. ``make check-dropin`` compares the level's views in
+``build/LEVEL/handoff`` with those of its base grade in
+``build/GRADE/handoff`` (``scripts/compare_dropin.py``). The abstract must
+equal the base abstract exactly, at the database resolution of the LEF. Each
+model must match the base model at every port within 2 ps and 0.1 fF. At the
+port driver of Port budgets (``BUFx4_ASAP7_75t_R``, about 2 ps/fF at SS)
+0.1 fF moves the delay by 0.2 ps. A port that differs by more fails, unless
+``DROPIN_ARGS`` raises its limit with a reason
+(``--raise [MODEL:]PORTS PS REASON``), which the log then prints beside the
+port's figure. The functional models at SS, TT and FF and the scan shift
+models at SS and FF are compared and reported one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - compared
+     - rule
+   * - abstract
+     - ``SIZE``, ``CLASS``, ``FOREIGN``, ``ORIGIN``, ``SYMMETRY``
+     - equal
+   * - abstract
+     - every pin: direction, use, antenna and shape statements, and each
+       shape of each port by layer and rectangle
+     - equal
+   * - abstract
+     - the M7 straps of ``VDD`` and ``VSS``
+     - equal
+   * - abstract
+     - obstructions, every rectangle on every layer
+     - equal
+   * - model
+     - library header (thresholds, nominal conditions, voltage map) and the
+       pin and bus lists
+     - equal, with the time and capacitance units converted
+   * - model
+     - each pin's strings (``direction``, ``clock``, ``same_signal``)
+     - equal
+   * - model
+     - each timing group, found by related pin, timing type, sense and
+       ``sdf_cond``: ``cell_rise``, ``cell_fall``, ``rise_transition``,
+       ``fall_transition``, ``rise_constraint`` and ``fall_constraint``, in
+       the delay and check arcs and in ``min_clock_tree_path``,
+       ``max_clock_tree_path``, ``minimum_period`` and ``min_pulse_width``
+     - largest difference of the table values within 2 ps
+   * - model
+     - ``max_transition`` and the least delay in ``ways_through``
+     - within 2 ps
+   * - model
+     - ``capacitance``, ``rise_capacitance``, ``fall_capacitance``, their
+       ranges and ``max_capacitance``
+     - within 0.1 fF
+   * - model
+     - cell area
+     - reported
+
+A pin, timing group or table found in one file only fails, and so does a
+missing file, a line that the script cannot read, a group that it does not
+compare, or a model in which no arc was compared. The last index of a
+transition axis is the pin's own ``max_transition``, so two layouts seldom
+share their tables' indices. A table of the ECO level is therefore read at the
+base model's indices by linear interpolation, and a point beyond its last
+index is extrapolated and named so in the log. The log holds one line per port
+and model with the worst difference and the arc and table where it arises.
+
+``make check-dropin-case`` makes four bad copies of the level's own views and
+compares each with the views, so that its fault is the only difference. The
+check must fail on each with the line given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad copy
+     - expected line
+   * - ``sqh_valid`` one M4 track (48 nm) north in the abstract
+     - ``FAIL abstract pin sqh_valid shapes differ``
+   * - the ``setup_rising`` arcs of ``tick_1us`` 3 ps later in the SS model
+     - ``FAIL SS port tick_1us 3.00 ps over 2 ps``
+   * - the TT model cut after half its lines
+     - ``FAIL TT`` with the line where the file ends
+   * - the scan shift FF model missing
+     - ``FAIL shift_FF`` with the missing file
+
 Hand-off views
 --------------
 
