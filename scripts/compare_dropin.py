@@ -496,7 +496,8 @@ class Model:
             elif child.kind == "group":
                 self.header.setdefault(child.name, []).append(flatten(child))
             else:
-                self.header.setdefault(child.name, []).append(" ".join(child.values))
+                self.header.setdefault(child.name, []).append(
+                    " ".join(repr(float(value)) if is_number(value) else value for value in child.values))
         if self.time_scale is None or self.capacitance_scale is None:
             raise Unparsed("%s: time_unit or capacitive_load_unit missing" % path)
         cells = [cell for cell in cells if cell.values == [top]]
@@ -511,15 +512,15 @@ class Model:
             if child.kind == "group" and child.name == "pin":
                 self.add_pin(child)
             elif child.kind == "group" and child.name == "bus":
-                attributes = []
+                attributes = {}
                 for member in child.children:
                     if member.kind == "group" and member.name == "pin":
                         self.add_pin(member)
                     elif member.kind == "group":
                         self.unhandled(member)
                     else:
-                        attributes.append((member.name, " ".join(member.values)))
-                self.buses[child.values[0]] = sorted(attributes)
+                        attributes[member.name] = member.values
+                self.buses[child.values[0]] = attributes
             elif child.kind == "group" and child.name in ("pg_pin", "type"):
                 self.supplies["%s %s" % (child.name, child.values[0])] = flatten(child)
             elif child.kind == "group":
@@ -677,11 +678,11 @@ class PortResult:
         self.regridded = 0
 
     def time_difference(self, value, where):
-        if value > self.time[0]:
+        if value > self.time[0] and value > 1e-9:
             self.time = (value, where)
 
     def capacitance_difference(self, value, where):
-        if value > self.capacitance[0]:
+        if value > self.capacitance[0] and value > 1e-9:
             self.capacitance = (value, where)
 
 
@@ -700,9 +701,7 @@ def scaled(values, scale):
     return [float(value) * scale for value in values]
 
 
-def compare_port(first, second, base, views):
-    result = PortResult()
-    first_attributes, second_attributes = first["attributes"], second["attributes"]
+def compare_attributes(result, first_attributes, second_attributes, base, views):
     for key in sorted(set(first_attributes) | set(second_attributes)):
         a, b = first_attributes.get(key), second_attributes.get(key)
         if a is None or b is None:
@@ -734,6 +733,10 @@ def compare_port(first, second, base, views):
                 shown += ", which has no limit"
             result.faults.append(shown)
 
+
+def compare_port(first, second, base, views):
+    result = PortResult()
+    compare_attributes(result, first["attributes"], second["attributes"], base, views)
     first_arcs, second_arcs = first["arcs"], second["arcs"]
     for key in sorted(set(first_arcs) - set(second_arcs)):
         result.faults.append("arc %s in the base model only" % key)
@@ -815,9 +818,16 @@ def compare_models(report, model, base_path, views_path, top, limits):
     for key in sorted(set(base.supplies) | set(views.supplies)):
         if base.supplies.get(key) != views.supplies.get(key):
             report.line("FAIL", "%s %s differs" % (model, key))
-    for key in sorted(set(base.buses) | set(views.buses)):
-        if base.buses.get(key) != views.buses.get(key):
-            report.line("FAIL", "%s bus %s differs in its attributes" % (model, key))
+    for name in sorted(set(base.buses) | set(views.buses)):
+        if name not in base.buses or name not in views.buses:
+            report.line("FAIL", "%s bus %s in the %s model only" % (model, name, "base" if name in base.buses else "new"))
+            continue
+        result = PortResult()
+        compare_attributes(result, base.buses[name], views.buses[name], base, views)
+        for fault in result.faults:
+            report.line("FAIL", "%s bus %s %s" % (model, name, fault))
+        if result.time[0] > limits.time_limit or result.capacitance[0] > limits.capacitance_limit:
+            report.line("FAIL", "%s bus %s %.2f ps, %.4f fF" % (model, name, result.time[0], result.capacitance[0]))
 
     # ports
     for name in sorted(set(base.ports) - set(views.ports)):
@@ -889,26 +899,35 @@ def main():
     parser.add_argument("--raise", dest="raises", nargs=3, action="append", default=[],
                         metavar=("[MODEL:]PORTS", "PS", "REASON"),
                         help="raise the time limit of the ports matching a pattern, for a stated reason")
-    parser.add_argument("--abstract-only", action="store_true", help="compare the abstracts alone")
+    parser.add_argument("--only", metavar="VIEWS",
+                        help="compare these alone, of abstract,%s" % ",".join(model for model, _ in MODELS))
     arguments = parser.parse_args()
     for pattern, value, reason in arguments.raises:
         if not is_number(value) or not reason.strip():
             parser.error("--raise needs a number of ps and a reason")
+    chosen = ["abstract"] + [model for model, _ in MODELS]
+    if arguments.only:
+        chosen = arguments.only.split(",")
+        if not set(chosen) <= {"abstract"} | {model for model, _ in MODELS}:
+            parser.error("--only takes abstract and model names")
     if arguments.limit > 2.0:
         parser.error("a limit over 2 ps is given with its reason, as --raise '*' PS REASON")
 
     report = Report()
     limits = Limits(arguments.limit, arguments.capacitance_limit, arguments.raises)
-    report.line("NOTE", "base %s, views %s, limits %g ps and %g fF" % (
-        arguments.base, arguments.views, arguments.limit, arguments.capacitance_limit))
+    report.line("NOTE", "base %s, views %s, limits %g ps and %g fF%s" % (
+        arguments.base, arguments.views, arguments.limit, arguments.capacitance_limit,
+        ", %s alone" % " ".join(chosen) if arguments.only else ""))
 
-    compare_abstracts(report, arguments.base / ("%s.lef" % arguments.top),
-                      arguments.views / ("%s.lef" % arguments.top), arguments.top)
+    if "abstract" in chosen:
+        compare_abstracts(report, arguments.base / ("%s.lef" % arguments.top),
+                          arguments.views / ("%s.lef" % arguments.top), arguments.top)
 
-    if not arguments.abstract_only:
-        for model, pattern in MODELS:
+    for model, pattern in MODELS:
+        if model in chosen:
             name = pattern.format(top=arguments.top)
             compare_models(report, model, arguments.base / name, arguments.views / name, arguments.top, limits)
+    if chosen != ["abstract"]:
         for entry in limits.raises:
             if not entry["used"]:
                 report.line("NOTE", "raised limit of %s in %s not needed" % (
