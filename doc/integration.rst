@@ -503,23 +503,32 @@ base model's indices by linear interpolation, and a point beyond its last
 index is extrapolated and named so in the log. The log holds one line per port
 and model with the worst difference and the arc and table where it arises.
 
-``make check-dropin-case`` makes four bad copies of the level's own views and
-compares each with the views, so that its fault is the only difference. The
-check must fail on each with the line given.
+``make check-dropin-case`` makes 19 copies of the level's own views, each
+with one fault, and compares each with the views, so that its fault is the
+only difference. The check must fail on 18 of them with the line that
+``tests/cases/dropin.expected`` gives, and pass on the copy whose
+``setup_rising`` arcs of ``tick_1us`` are 1.9 ps late at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - bad copy
-     - expected line
-   * - ``sqh_valid`` one M4 track (48 nm) north in the abstract
-     - ``FAIL abstract pin sqh_valid shapes differ``
-   * - the ``setup_rising`` arcs of ``tick_1us`` 3 ps later in the SS model
-     - ``FAIL SS port tick_1us 3.00 ps over 2 ps``
-   * - the TT model cut after half its lines
-     - ``FAIL TT`` with the line where the file ends
-   * - the scan shift FF model missing
-     - ``FAIL shift_FF`` with the missing file
+   * - view
+     - faults
+   * - abstract
+     - ``sqh_valid`` one M4 track (48 nm) north, ``sqh_ready`` missing,
+       ``tick_1us`` an output, one ``VDD`` strap and one M7 obstruction
+       64 nm shorter, the outline 54 nm wider
+   * - model
+     - the ``setup_rising`` arcs of ``tick_1us`` 3 ps late at SS, the
+       ``max_clock_tree_path`` of ``core_clk`` 3 ps late at TT, the
+       ``rise_transition`` tables of ``cpl_ready`` 2.5 ps slower at FF, the
+       capacitance of ``tick_1us`` 0.2 fF more, the ``max_capacitance`` of
+       ``cpl_ready`` 46.08 fF less, the least delay through ``core_rst_n``
+       2.5 ps more, a hold arc of ``sqh_valid`` missing in the shift model,
+       the port ``sqh_ready`` missing
+   * - file
+     - the TT model cut after half its lines, a semicolon missing, the scan
+       shift FF model missing, an SS model without timing groups
 
 Hand-off views
 --------------
