@@ -498,10 +498,11 @@ A pin, timing group or table found in one file only fails, and so does a
 missing file, a line that the script cannot read, a group that it does not
 compare, or a model in which no arc was compared. The last index of a
 transition axis is the pin's own ``max_transition``, so two layouts seldom
-share their tables' indices. A table of the ECO level is therefore read at the
-base model's indices by linear interpolation, and a point beyond its last
-index is extrapolated and named so in the log. The log holds one line per port
-and model with the worst difference and the arc and table where it arises.
+share their tables' indices. Two tables are therefore compared at the indices
+of both, each read from the other by linear interpolation, and a point beyond
+the other table's last index is extrapolated and named so in the log. The log
+holds one line per port and model with the worst difference and the arc and
+table where it arises.
 
 ``make check-dropin-case`` makes 19 copies of the level's own views, each
 with one fault, and compares each with the views, so that its fault is the

@@ -647,25 +647,31 @@ def nest(flat, shape):
     return [nest(flat[index * step:(index + 1) * step], shape[1:]) for index in range(shape[0])]
 
 
-# table difference, on the base table's grid
+# largest difference at the grid points of either table
 def table_difference(first, second):
     if sorted(first.variables) != sorted(second.variables):
         return None, False
+    worst = max(grid_difference(first, second, "new"), grid_difference(second, first, "base"))
+    same_grid = all(len(axis) == len(second.axes[second.variables.index(variable)]) and
+                    all(abs(a - b) < 1e-6 for a, b in zip(axis, second.axes[second.variables.index(variable)]))
+                    for variable, axis in zip(first.variables, first.axes))
+    return worst, same_grid
+
+
+def grid_difference(first, second, label):
     order = [second.variables.index(variable) for variable in first.variables]
-    same_grid = all(len(first.axes[index]) == len(second.axes[order[index]]) and
-                    all(abs(a - b) < 1e-6 for a, b in zip(first.axes[index], second.axes[order[index]]))
-                    for index in range(len(order)))
-    worst = (0.0, (), False)
+    worst = (0.0, "")
     for point in grid_points(first.axes):
         other = [0.0] * len(point)
         for index, value in enumerate(point):
             other[order[index]] = value
         difference = abs(first.at(list(point)) - second.at(other))
         if difference > worst[0]:
-            beyond = any(value < min(axis) - 1e-6 or value > max(axis) + 1e-6
-                         for value, axis in zip(other, second.axes))
-            worst = (difference, point, beyond)
-    return worst, same_grid
+            where = show_point(first.variables, point)
+            if any(value < min(axis) - 1e-6 or value > max(axis) + 1e-6 for value, axis in zip(other, second.axes)):
+                where += ", beyond the %s table" % label
+            worst = (difference, where)
+    return worst
 
 
 class PortResult:
@@ -762,10 +768,7 @@ def compare_port(first, second, base, views):
             result.tables += 1
             if not same_grid:
                 result.regridded += 1
-            where = "%s %s%s" % (key, table, show_point(a["tables"][table].variables, worst[1]))
-            if worst[2]:
-                where += ", beyond the new table"
-            result.time_difference(worst[0], where)
+            result.time_difference(worst[0], "%s %s%s" % (key, table, worst[1]))
     return result
 
 
@@ -861,7 +864,7 @@ def compare_models(report, model, base_path, views_path, top, limits):
         if capacitance_where:
             figures += " (%s)" % capacitance_where
         if result.regridded:
-            figures += ", %d tables read at the base model's indices" % result.regridded
+            figures += ", %d tables on other indices" % result.regridded
         if time_over or capacitance_over:
             totals["over"] += 1
             report.line("FAIL", "%s port %s %s" % (model, name, figures))
@@ -879,7 +882,7 @@ def compare_models(report, model, base_path, views_path, top, limits):
         worst_time[0], " on " + worst_time[1] if worst_time[1] else "",
         worst_capacitance[0], " on " + worst_capacitance[1] if worst_capacitance[1] else "")
     if totals["regridded"]:
-        summary += ", %d tables read at the base model's indices" % totals["regridded"]
+        summary += ", %d tables on other indices" % totals["regridded"]
     if totals["over"]:
         summary += ", %d ports over the limits" % totals["over"]
     report.line("FAIL" if report.failures > failures else "PASS", summary)
