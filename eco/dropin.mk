@@ -24,7 +24,7 @@ check-dropin:
 # Each bad input is a copy of the level's own views with one fault, compared
 # with the views themselves, so that the fault is the only difference. The
 # copy with arcs 1.9 ps late must pass.
-dropin_cases := $(DROPIN_DIR)/cases
+dropin_cases = $(DROPIN_DIR)/cases
 
 check-dropin-case:
 	@rm -rf $(dropin_cases)
