@@ -889,9 +889,18 @@ def compare_models(report, model, base_path, views_path, top, limits):
     return totals
 
 
+# a wrong option is a failed check too, with the verdict as its last line
+class Parser(argparse.ArgumentParser):
+    def error(self, message):
+        self.print_usage(sys.stderr)
+        print("FAIL %s" % message)
+        print("compare_dropin: FAIL")
+        sys.exit(1)
+
+
 def main():
-    parser = argparse.ArgumentParser(
-        description="Compare the abstract and timing models of VIEWS_DIR with those of BASE_DIR.")
+    parser = Parser(
+        description="Compare the abstract and timing models in VIEWS with those in BASE.")
     parser.add_argument("base", type=Path, help="folder of the base views")
     parser.add_argument("views", type=Path, help="folder of the views that must stand in for them")
     parser.add_argument("--top", default="imola_cqs", help="macro and cell name, also the file stem")
