@@ -208,6 +208,11 @@ handoff-grades:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
 	$(MAKE) --no-print-directory check-abstracts check-abstracts-case
 
+# views of both ECO levels, each shown to be a drop-in for its grade's
+.PHONY: handoff-ecos
+handoff-ecos:
+	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-eco || exit 1; done
+
 check-abstracts:
 	python3 scripts/compare_abstracts.py $(foreach level,$(LEVELS),$(call abstract_of,$(level)))
 
@@ -226,6 +231,7 @@ include tools/tools.mk
 include tools/views.mk
 -include flow/flow.mk
 include eco/eco.mk
+include eco/dropin.mk
 include scripts/checks.mk
 include chip/chip.mk
 include tools/chip.mk

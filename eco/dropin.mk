@@ -40,3 +40,7 @@ check-dropin-case:
 	  grep -q -E "$$expected" $$log || { echo "not caught: compare_dropin on $$case lacks '$$expected'"; exit 1; }; \
 	  echo "caught: $$case: $$(grep -m1 -E "$$expected" $$log)"; \
 	done < tests/cases/dropin.expected
+
+# the views alone, for the drop-in check of an ECO level against its grade
+.PHONY: handoff-views
+handoff-views: $(handoff_views)

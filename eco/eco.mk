@@ -70,6 +70,15 @@ check-eco-floorplan: $(flow_results)/6_final.def
 	  status=$$?; grep -E '^(ok|FAIL) ' $(CHECK_DIR)/floorplan.log; tail -1 $(CHECK_DIR)/floorplan.log; \
 	  [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/floorplan.log
 
+# hand-off of an ECO level: its views, checked as the base grade's are, and
+# shown to be a drop-in for the grade's views
+.PHONY: eco-base-views handoff-eco
+eco-base-views:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) handoff-views
+
+check-dropin: eco-base-views $(handoff_views)
+handoff-eco: handoff check-dropin check-dropin-case
+
 # continuous integration builds no layout of an ECO level: the patched
 # netlist stands in for the early run
 CI_FLOW_TARGETS := eco-patches eco-patches-case

@@ -253,13 +253,28 @@ for { set slot 0 } { $slot < 4 } { incr slot } {
     lappend group_nets $net
     lappend group_cells $cell
   }
-  set zero [new_cell AND3x2_ASAP7_75t_R "eco1_slot${slot}_field_zero"]
-  set zero_net [new_net "eco1_slot${slot}_status_zero"]
-  foreach pin {A B C} net $group_nets {
-    connect $zero $pin $net
+  # the field's reduction, beside its registers, in the polarity that the
+  # select reads: zero for a true bit, fault for an inverted one
+  set reduced [dict create]
+  foreach {kind master} {zero AND3x2_ASAP7_75t_R fault NAND3x2_ASAP7_75t_R} {
+    set needed 0
+    foreach pin $select_pins {
+      if { [lindex $pin 1] % 2 == ($kind eq "fault") } {
+        set needed 1
+      }
+    }
+    if { !$needed } {
+      continue
+    }
+    set cell [new_cell $master "eco1_slot${slot}_field_$kind"]
+    set net [new_net "eco1_slot${slot}_status_$kind"]
+    foreach pin {A B C} group_net $group_nets {
+      connect $cell $pin $group_net
+    }
+    connect $cell Y $net
+    dict set targets $cell [pins_centre $field_pins]
+    dict set reduced $kind $net
   }
-  connect $zero Y $zero_net
-  dict set targets $zero [pins_centre $field_pins]
 
   # the gate, once for each net and polarity that the select reads
   set by_net [dict create]
@@ -274,22 +289,13 @@ for { set slot 0 } { $slot < 4 } { incr slot } {
     set gated [new_net "eco1_slot${slot}_offer${index}_more"]
     if { !$inverted } {
       set gate [new_cell AND2x2_ASAP7_75t_R "eco1_slot${slot}_offer${index}"]
-      connect $gate A $source
-      connect $gate B $zero_net
-      connect $gate Y $gated
+      connect $gate B [dict get $reduced zero]
     } else {
-      set fault [new_cell NAND3x1_ASAP7_75t_R "eco1_slot${slot}_field_fault${index}"]
-      set fault_net [new_net "eco1_slot${slot}_status_fault${index}"]
-      foreach pin {A B C} net $group_nets {
-        connect $fault $pin $net
-      }
-      connect $fault Y $fault_net
-      dict set targets $fault [pins_centre $iterms]
       set gate [new_cell OR2x2_ASAP7_75t_R "eco1_slot${slot}_offer${index}"]
-      connect $gate A $source
-      connect $gate B $fault_net
-      connect $gate Y $gated
+      connect $gate B [dict get $reduced fault]
     }
+    connect $gate A $source
+    connect $gate Y $gated
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $gated
@@ -398,13 +404,22 @@ if { $unrouted > 0 } {
 
 # the changed paths after the edit, from the new wires
 extract eco1_routed
-set gates {}
-foreach inst $new_insts {
-  if { [string match "eco1_slot*_offer*" [$inst getName]] } {
-    lappend gates [$inst findITerm Y]
+for { set slot 0 } { $slot < 4 } { incr slot } {
+  set gates {}
+  foreach inst $new_insts {
+    if { [string match "eco1_slot${slot}_offer*" [$inst getName]] } {
+      lappend gates [$inst findITerm Y]
+    }
+  }
+  set pins [sta_pins $gates]
+  set setup [slack_through $pins max slow]
+  set hold [slack_through $pins min fast]
+  note "slot $slot after: setup $setup ps slow, hold $hold ps fast"
+  # nothing is repaired unless the edit breaks a path it made
+  if { $setup < 0 || $hold < 0 } {
+    stop "slot $slot: a changed path misses, repair needed"
   }
 }
-note "changed paths after: setup [slack_through [sta_pins $gates] max slow] ps slow, hold [slack_through [sta_pins $gates] min fast] ps fast"
 
 write_db $::env(ECO_OUT)
 note "written $::env(ECO_OUT)"
