@@ -188,7 +188,7 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; exit $$status
 
-signoff-level: final bench $(LEVEL_DESIGN)
+signoff-level: final bench $(SYNTH_NETLIST) $(LEVEL_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory -k own-checks $(if $(ECO_GRADE),check-eco-floorplan) || status=1; \
