@@ -69,12 +69,15 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 BENCH_SOURCES = $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
 SIM_CELL_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 
+# one run of the testbench: $(call bench_run,SOURCES,PLUSARGS)
+bench_run = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify $(addprefix -v ,$(SIM_CELL_MODELS)) $(1) --top $(BENCH_TOP) $(2) \
+    +period_ns=$(PERIOD_NS)
+
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/$$(echo $$run | tr -d + | tr -c 'A-Za-z0-9=\n' _).log; \
-	    $(POPPY) sim --threads $(CHECK_THREADS) -nospecify $(addprefix -v ,$(SIM_CELL_MODELS)) $(BENCH_SOURCES) --top $(BENCH_TOP) $$(echo $$run | tr , ' ') \
-	        +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    $(call bench_run,$(BENCH_SOURCES),$$(echo $$run | tr , ' ')) > $$log 2>&1; \
 	    status=$$?; tail -3 $$log; \
 	    if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then exit 1; fi; \
 	done
