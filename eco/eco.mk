@@ -33,6 +33,19 @@ eco-patches-case:
 	! patch -d $(BUILD)/cases/patch -p1 --fuzz=0 --batch --dry-run < eco/rtl.patch > $(BUILD)/cases/patch/patch.log 2>&1
 	grep -q 'FAILED' $(BUILD)/cases/patch/patch.log
 
+# the patched testbench must fail on the released RTL, which ignores the
+# status field
+RELEASED_RTL := $(call read_design,["files"])
+
+.PHONY: eco-bench-case
+eco-bench-case: $(ECO_SRC)/patched
+	@mkdir -p $(BUILD)/cases
+	-$(call bench_run,$(MACRO_MODELS) $(RELEASED_RTL) $(BENCH_FILES),+test=error_status) > $(BUILD)/cases/error_status.log 2>&1
+	grep -qx 'BENCH FAIL' $(BUILD)/cases/error_status.log
+	! grep -q 'BENCH PASS' $(BUILD)/cases/error_status.log
+	@grep -m1 '^ERROR' $(BUILD)/cases/error_status.log
+	@grep '^CASE .* FAIL' $(BUILD)/cases/error_status.log
+
 # the grade's routed database, built by its own level
 ECO_START := $(CURDIR)/build/$(ECO_GRADE)/flow/results/asap7/imola_cqs/base
 ECO_SETTINGS := $(CURDIR)/build/$(ECO_GRADE)/flow/objects/asap7/imola_cqs/base/vars.tcl
@@ -81,7 +94,7 @@ handoff-eco: handoff check-dropin check-dropin-case
 
 # continuous integration builds no layout of an ECO level: the patched
 # netlist stands in for the early run
-CI_FLOW_TARGETS := eco-patches eco-patches-case
+CI_FLOW_TARGETS := eco-patches eco-patches-case eco-bench-case
 EARLY_LAYOUT := $(SYNTH_NETLIST)
 
 endif
