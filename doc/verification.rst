@@ -508,6 +508,158 @@ Limits of the testbench
   was accepted 102 cycles before. For none of these descriptors had that
   response been appended when the grant was decided.
 
+Functional ECO 1
+----------------
+
+The ECO levels ``imola_cqs_eco1`` and ``imola_cqs_1ghz_eco1`` run the
+testbench and the reference model with the patch ``eco/bench.patch``, on the
+RTL with ``eco/rtl.patch`` (Specification, section Functional ECO 1). The
+bench patch was written from the Interface document (section Coalescing) and
+the Specification, apart from the RTL patch. ``tb/`` stays as released, and the
+released levels run it unchanged.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A capsule whose completion carried a non-zero status field (dword 3, bits
+31:17) must carry the solicited-event flag, whatever the thresholds in force
+and more pending. The flag clears the count as any other flag does, so the
+queue's next capsule must carry count 1 and age 0. More pending, the
+saturation of the count and ``CNT_OVF`` are checked as before.
+
+Status field
+~~~~~~~~~~~~
+
+Completions draw dword 3 at random with bits 31:17 cleared. In the
+``workload`` run and both ``random`` runs one completion in 16 gets a random
+non-zero status field instead. That draw has a generator of its own, so every
+other word of a run is the one the released testbench drew, and the workload
+still measures 1.741 cycles per capsule. Directed cases set dword 3 themselves.
+The cases of ``+test=coalesce`` keep their expected results. Each run prints
+the number of descriptors with a non-zero status field before its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - descriptors
+     - with a non-zero status field
+   * - ``+test=workload``
+     - 5,801
+     - 369
+   * - ``+test=random +seed=1``
+     - 6,783
+     - 419
+   * - ``+test=random +seed=2 +stall=1``
+     - 6,450
+     - 398
+   * - ``+test=error_status``
+     - 963
+     - 66
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases form one run, ``+test=error_status``, because sign-off
+takes twelve runs at most and the released testbench has eleven. Besides the
+model, each case compares the flag, more pending (bit 161), count and age of
+every capsule of its queues with values written in the case. Where the table
+says nothing else, both thresholds are 0, no tick comes, and the responses
+are written (64 cycles) before their credits are returned. P stands for a
+response with a zero status field and E for one with a non-zero field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - stimulus and expected capsules
+   * - ``error_mid_coalescing``
+     - With thresholds 8 (count) and 5 (age), PPEPPPP sent one at a time with 2, 2, 6 and 2 ticks between: flags 0010001, counts 1 2 3 1 2 3 4, ages 0 2 4 0 2 2 2. A stamp that was not renewed would give the fourth capsule age 10 and the flag. Then, with a count threshold of 4, PEPPPPPPP sent in a row: flags 010001001
+   * - ``error_at_count_limit``
+     - An error after 253, 254 and 256 plain capsules of a queue, so at count 254, at 255, and at 255 once the count has saturated. The error capsule carries the flag and count 254, 255 and 255, and the last capsule count 1. ``CNT_OVF`` must rise by exactly 2
+   * - ``status_bits``
+     - 36 responses of one queue sent in a row: dword 3 zero, each of its 32 bits alone, 0x0001_FFFF, 0xFFFE_0000 and zero. Only bits 17 to 31 and 0xFFFE_0000 set the flag, and the phase tag and command identifier alone do not. Then the phase tag, bit 17, bit 31 and the phase tag sent one at a time: flags 0111, counts 1 2 1 1
+   * - ``error_on_last``
+     - PPE (flags 001, more pending 110), EEE (flags 111, counts 1 1 1), and an error completion on an idle queue with a credit, which is also a latency probe, followed three ticks later by a plain one: both capsules with flag 1, count 1, age 0 and more pending 0
+   * - ``error_back_to_back``
+     - EPPP, PEPP and EEPP on queues with quantum 4, each granted in a row, in every bank, and for half of them with ``dsc_ready`` low for 40 cycles over the grants. Then PEPP whose first capsule left three ticks before the others: ages 0 3 0 0
+   * - ``error_beside_sq_head``
+     - PEPP with eight SQ-head updates to the same queue in consecutive cycles, starting 0 to 15 cycles after the credit return, in every bank. PEPPEP under an update in every cycle to the queue, and to the queue and one other of its bank. The next capsule must carry the last update
+   * - ``latency_probe``
+     - an idle queue's latency
+
+Bad input
+~~~~~~~~~
+
+``make LEVEL=imola_cqs_eco1 eco-bench-case`` runs ``+test=error_status`` of
+the patched testbench on the released RTL, which ignores the status field, and
+passes only when the run ends in ``BENCH FAIL``. Continuous integration runs it
+with the ECO level. Every case of the run fails, the first with this line:
+
+.. code-block:: text
+
+   ERROR cycle 604 error_mid_coalescing: queue 311: event flag 0 with status 7cce,
+   count 3, age 4, more pending 1, thresholds count 8 age 5 in cycles 572 to 604;
+
+On the released RTL the ``workload`` and both ``random`` runs fail too, on
+the first capsule with a non-zero status field. The other nine runs pass.
+
+Sign-off groups
+~~~~~~~~~~~~~~~
+
+The bench, coverage and mutants groups were run on ``imola_cqs_eco1`` with
+``--only`` on four cores (merge 7d4cffe with the bench patch of af119fc). All
+twelve runs pass, in 2.6 s together in Verilator (0.14 s for
+``error_status``), and all twelve pass at the 1 GHz level's period too. The
+bench group took 698 s, nearly all of it the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``imola_cqs_eco1``
+   * - lines covered
+     - 99.8%
+   * - branches covered
+     - 99.0%
+   * - mutants, default draw
+     - 27 of 30 (90%), 15 of 20 (75%)
+   * - mutants, draw with ``--seed 2``
+     - 28 of 30 (93%), 19 of 20 (95%)
+   * - rate (workload, mixed quanta)
+     - 1.741 and 1.731 cycles per capsule
+
+The default draw sets aside 9 and 12 by the check's rule, as on the released
+RTL. Its eight survivors are the mutants 0, 5, 21, 93, 94, 95, 101 and 105 of
+the section Mutants, at the same places and with the same changes, and no port
+shows them for the reasons given there. One mutant of this draw lies in the
+ECO's logic: mutant 2 holds the reduction of a held slot's status field at the
+value of an error, so that every capsule is offered with more pending 0 and
+takes the flag. ``ahb_reset`` catches it. The draw with seed 2 leaves three
+survivors of the kinds named for that seed in the section Mutants: a quantum
+operation offered again while in flight (0), the quantum urgency count
+starting at 2 (24), and the core copying the held AHB command in every cycle
+(109). None of the survivors lies in the capsule builder.
+
+The four points that coverage did not reach are outside the ECO's logic: an
+arm of the quantum urgency test in ``cqs_bank_xbar``, the ``default`` arms of
+two case statements in ``cqs_ctx_bank``, and an arm of the free search in
+``cqs_drr_sched``.
+
+Limits of the ECO 1 cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An error whose capsule races a new completion for its queue, or a credit
+  return near 4,095, is met only by chance in the ``random`` runs.
+- No error capsule meets a core reset. ``reset_mid_traffic`` draws no
+  non-zero status field.
+- An error capsule that also reaches a threshold sets the same flag, so the
+  cases cannot tell which condition set it.
+- Errors are not combined with ages the scrub has clamped (512 and above).
+- Each status bit is checked alone and all fifteen together, on queues of a
+  few banks. Other combinations come only from the random draw.
+
 Gate-level checks of the final netlist
 --------------------------------------
 
