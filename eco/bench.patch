@@ -158,7 +158,23 @@
      while (registers_busy)
        next_cycle();
      release_all();
-@@ -2619,6 +2655,274 @@
+@@ -1301,6 +1337,7 @@
+     case_end();
+ 
+     case_begin("reset_mid_traffic");
++    error_odds = 16;
+     for (int i = 0; i < 3; i++) begin
+       int length;
+       length = (i == 0) ? 1 : (i == 1) ? 2 : 9;
+@@ -1318,6 +1355,7 @@
+       wait_drained();
+       check_counters();
+     end
++    error_odds = 0;
+     case_end();
+ 
+     case_begin("core_reset_during_ahb_write");
+@@ -2619,6 +2657,294 @@
      case_end();
    endtask
  
@@ -258,6 +274,26 @@
 +    wait_drained();
 +    expect_capsules(queue, "count threshold 4", "010001001", "111111110", {1, 2, 1, 2, 3, 4, 1, 2, 3},
 +                    {0, 0, 0, 0, 0, 0, 0, 0, 0});
++
++    // an error once the scrub has clamped the stamp
++    reg_write(ADDR_CNT_THRESH, 32'd0);
++    queue = fresh_queue();
++    hold_responses(queue, "PEPP");
++    send_one_by_one(queue, 1);
++    pulse_ticks(600, TICK_SPACING);
++    send_one_by_one(queue, 1);
++    pulse_ticks(3, 40);
++    send_one_by_one(queue, 2);
++    if (dsc_log.size() < 4) begin
++      fail($sformatf("%0d capsules after the scrub, 4 expected", dsc_log.size()));
++    end else begin
++      int clamped;
++      clamped = int'(dsc_log[dsc_log.size() - 3].word[179:170]);
++      if (clamped < 512 || clamped > 767)
++        fail($sformatf("error capsule after 600 ticks has age %0d, expected 512 to 767", clamped));
++      ages = {0, clamped, 0, 0};
++      expect_capsules(queue, "error at a clamped age", "0101", "1110", {1, 2, 1, 2}, ages);
++    end
 +    check_counters();
 +    case_end();
 +
@@ -433,7 +469,7 @@
    // run
  
    initial begin : main
-@@ -2698,6 +3002,8 @@
+@@ -2698,6 +3024,8 @@
      flood_busy = 1'b0;
      traffic_done = 1'b0;
      registers_busy = 1'b0;
@@ -442,7 +478,7 @@
      model = new();
  
      test_name = "workload";
-@@ -2706,6 +3012,7 @@
+@@ -2706,6 +3034,7 @@
      void'($value$plusargs("seed=%d", seed));
      test_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
      drive_state = 32'h2545_F491 ^ (seed * 32'h0003_0005 + 7);
@@ -450,7 +486,7 @@
  
      // power-up
      wait_cycles(4);
-@@ -2724,6 +3031,7 @@
+@@ -2724,6 +3053,7 @@
        "races": run_races();
        "link_storm": run_link_storm();
        "sq_head": run_sq_head();
@@ -458,7 +494,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2736,6 +3044,7 @@
+@@ -2736,6 +3066,7 @@
      case_end();
      $display("%0d cycles, %0d descriptors, more pending clear with a further response %0d times, oldest accepted %0d cycles before",
               cycle, dsc_count, model.lone_flags, model.lone_flag_worst);
