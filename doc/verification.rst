@@ -531,8 +531,8 @@ Status field
 ~~~~~~~~~~~~
 
 Completions draw dword 3 at random with bits 31:17 cleared. In the
-``workload`` run and both ``random`` runs one completion in 16 gets a random
-non-zero status field instead. That draw has a generator of its own, so every
+``workload`` run, both ``random`` runs and the case ``reset_mid_traffic`` one
+completion in 16 gets a random non-zero status field instead. That draw has a generator of its own, so every
 other word of a run is the one the released testbench drew, and the workload
 still measures 1.741 cycles per capsule. Directed cases set dword 3 themselves.
 The cases of ``+test=coalesce`` keep their expected results. Each run prints
@@ -553,9 +553,12 @@ the number of descriptors with a non-zero status field before its verdict.
    * - ``+test=random +seed=2 +stall=1``
      - 6,450
      - 398
+   * - ``+test=core_reset``
+     - 2,025
+     - 126
    * - ``+test=error_status``
-     - 963
-     - 66
+     - 967
+     - 67
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -575,7 +578,7 @@ response with a zero status field and E for one with a non-zero field.
    * - case
      - stimulus and expected capsules
    * - ``error_mid_coalescing``
-     - With thresholds 8 (count) and 5 (age), PPEPPPP sent one at a time with 2, 2, 6 and 2 ticks between: flags 0010001, counts 1 2 3 1 2 3 4, ages 0 2 4 0 2 2 2. A stamp that was not renewed would give the fourth capsule age 10 and the flag. Then, with a count threshold of 4, PEPPPPPPP sent in a row: flags 010001001
+     - With thresholds 8 (count) and 5 (age), PPEPPPP sent one at a time with 2, 2, 6 and 2 ticks between: flags 0010001, counts 1 2 3 1 2 3 4, ages 0 2 4 0 2 2 2. A stamp that was not renewed would give the fourth capsule age 10 and the flag. Then, with a count threshold of 4, PEPPPPPPP sent in a row: flags 010001001. Last, with both thresholds 0, PEPP sent one at a time with 600 ticks after the first capsule and 3 after the error: the error capsule's age lies in 512 to 767, and the next capsules have count 1 and 2 and age 0
    * - ``error_at_count_limit``
      - An error after 253, 254 and 256 plain capsules of a queue, so at count 254, at 255, and at 255 once the count has saturated. The error capsule carries the flag and count 254, 255 and 255, and the last capsule count 1. ``CNT_OVF`` must rise by exactly 2
    * - ``status_bits``
@@ -602,17 +605,18 @@ with the ECO level. Every case of the run fails, the first with this line:
    ERROR cycle 604 error_mid_coalescing: queue 311: event flag 0 with status 7cce,
    count 3, age 4, more pending 1, thresholds count 8 age 5 in cycles 572 to 604;
 
-On the released RTL the ``workload`` and both ``random`` runs fail too, on
-the first capsule with a non-zero status field. The other nine runs pass.
+On the released RTL the ``workload``, both ``random`` and the ``core_reset``
+runs fail too, on the first capsule with a non-zero status field. The other
+seven runs pass.
 
 Sign-off groups
 ~~~~~~~~~~~~~~~
 
 The bench, coverage and mutants groups were run on ``imola_cqs_eco1`` with
-``--only`` on four cores (merge 7d4cffe with the bench patch of af119fc). All
-twelve runs pass, in 2.6 s together in Verilator (0.14 s for
-``error_status``), and all twelve pass at the 1 GHz level's period too. The
-bench group took 698 s, nearly all of it the build.
+``--only`` on four cores, with the bench patch of commit c8e8ed1. All twelve
+runs pass, in 2.7 s together in Verilator (0.21 s for ``error_status``), and
+all twelve pass at the 1 GHz level's period too. The bench group took 760 s,
+nearly all of it the build, and the three groups 970 s.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +629,7 @@ bench group took 698 s, nearly all of it the build.
      - 99.0%
    * - mutants, default draw
      - 27 of 30 (90%), 15 of 20 (75%)
-   * - mutants, draw with ``--seed 2``
+   * - mutants, draw with ``--seed 2`` (bench patch of af119fc)
      - 28 of 30 (93%), 19 of 20 (95%)
    * - rate (workload, mixed quanta)
      - 1.741 and 1.731 cycles per capsule
@@ -652,11 +656,10 @@ Limits of the ECO 1 cases
 
 - An error whose capsule races a new completion for its queue, or a credit
   return near 4,095, is met only by chance in the ``random`` runs.
-- No error capsule meets a core reset. ``reset_mid_traffic`` draws no
-  non-zero status field.
+- Error capsules meet a core reset only by chance, in ``reset_mid_traffic``.
 - An error capsule that also reaches a threshold sets the same flag, so the
   cases cannot tell which condition set it.
-- Errors are not combined with ages the scrub has clamped (512 and above).
+- Only one error capsule follows a stamp the scrub has clamped.
 - Each status bit is checked alone and all fifteen together, on queues of a
   few banks. Other combinations come only from the random draw.
 
