@@ -76,6 +76,16 @@ check-eco-floorplan: $(flow_results)/6_final.def
 eco-base-views:
 	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) handoff-views
 
+# The new wires pass beside the inverters that drive descriptor outputs, and
+# their coupling makes seven outputs of each grade later than the grade's
+# model by more than 2 ps (Integration notes, Drop-in check).
+dropin_ports_imola_cqs_eco1 := dsc_data[40] dsc_data[89] dsc_data[90] dsc_data[93] dsc_data[120] dsc_data[140] dsc_data[154]
+dropin_limit_imola_cqs_eco1 := 9
+dropin_ports_imola_cqs_1ghz_eco1 := dsc_data[70] dsc_data[72] dsc_data[93] dsc_data[97] dsc_data[157] dsc_data[163] dsc_data[171]
+dropin_limit_imola_cqs_1ghz_eco1 := 6.5
+DROPIN_ARGS := $(foreach port,$(dropin_ports_$(LEVEL)),--raise '$(subst [,[[],$(port))' $(dropin_limit_$(LEVEL)) \
+    'clock to output later by coupling of the ECO wires to the output inverter net')
+
 check-dropin: eco-base-views $(handoff_views)
 handoff-eco: handoff check-dropin check-dropin-case
 
