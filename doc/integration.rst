@@ -531,6 +531,40 @@ only difference. The check must fail on 18 of them with the line that
      - the TT model cut after half its lines, a semicolon missing, the scan
        shift FF model missing, an SS model without timing groups
 
+ECO 1 against its grades
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ECO levels pass the drop-in check with the differences below stated.
+Each abstract equals its grade's abstract in size, in all 552 signal pins, in
+the 38 ``VDD`` and 37 ``VSS`` straps and in the 238 obstruction rectangles.
+Every port of every model is within 2 ps and 0.1 fF of the grade's model,
+except seven descriptor data outputs at each grade, whose clock-to-output arcs
+are later by up to the figures given. The new wires of the ECO run past the
+inverters that drive these outputs, and the coupling adds to their load. For
+``dsc_data[93]`` at 850 MHz the inverter's output net goes from 4.2 to 4.9 fF
+and the inverter from 70.9 to 77.2 ps at SS, 8.8 ps at the port in all. The
+other outputs were not traced one by one. The descriptor budget of 420 ps is
+met at both ECO levels by sign-off, whose timing takes the same wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outputs later than the grade's model by more than 2 ps
+     - worst, SS / TT / FF
+     - limit raised to
+   * - ``imola_cqs_eco1``
+     - ``dsc_data`` bits 40, 89, 90, 93, 120, 140, 154
+     - 8.6 / 5.4 / 3.9 ps (bit 93)
+     - 9 ps
+   * - ``imola_cqs_1ghz_eco1``
+     - ``dsc_data`` bits 70, 72, 93, 97, 157, 163, 171
+     - 6.1 / 4.0 / 2.7 ps (bit 93)
+     - 6.5 ps
+
+A chip that was timed with a grade's release 1.1 models takes the ECO level's
+models, or keeps the margin above on these outputs.
+
 Hand-off views
 --------------
 
