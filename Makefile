@@ -160,9 +160,11 @@ $(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: 
 # continuous integration: flow/flow.mk names its targets and the layout for
 # the early sign-off run, which is else the synthesized netlist. The function
 # checks run at 850 MHz only, since both grades share the RTL and the testbench.
+# Mutants run on the patched copy of ECO 1 alone: the released RTL and bench
+# are locked, and two mutant runs would take CI past 20 minutes.
 CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
-ci_checks_imola_cqs := lock,design,bench,coverage,mutants
+ci_checks_imola_cqs := lock,design,bench,coverage
 ci_checks_imola_cqs_1ghz := lock,design
 ci_checks_imola_cqs_eco1 := design,bench,coverage,mutants
 
