@@ -33,3 +33,37 @@ imola_cqs_1ghz,setup_slack_ns,0.038784
 imola_cqs_1ghz,synth_cells,33060
 imola_cqs_1ghz,timed_endpoints,32786
 imola_cqs_1ghz,wire_length_um,496212
+imola_cqs_1ghz_eco1,bench_cycles_per_capsule,1.763
+imola_cqs_1ghz_eco1,bench_mixed_quanta_cycles_per_capsule,1.731
+imola_cqs_1ghz_eco1,bench_single_bank_cycles_per_capsule,5.609
+imola_cqs_1ghz_eco1,bench_single_queue_cycles_per_capsule,4.016
+imola_cqs_1ghz_eco1,cell_area_um2,6328.04
+imola_cqs_1ghz_eco1,core_area_um2,32711.6
+imola_cqs_1ghz_eco1,die_area_um2,34316.1
+imola_cqs_1ghz_eco1,excepted_endpoints,164
+imola_cqs_1ghz_eco1,exceptions,11
+imola_cqs_1ghz_eco1,hold_slack_ns,0.014584
+imola_cqs_1ghz_eco1,max_delays_ns,2.176
+imola_cqs_1ghz_eco1,period_ns,1
+imola_cqs_1ghz_eco1,power_mw,144.275
+imola_cqs_1ghz_eco1,setup_slack_ns,0.038783
+imola_cqs_1ghz_eco1,synth_cells,33117
+imola_cqs_1ghz_eco1,timed_endpoints,32786
+imola_cqs_1ghz_eco1,wire_length_um,497090
+imola_cqs_eco1,bench_cycles_per_capsule,1.741
+imola_cqs_eco1,bench_mixed_quanta_cycles_per_capsule,1.731
+imola_cqs_eco1,bench_single_bank_cycles_per_capsule,5.609
+imola_cqs_eco1,bench_single_queue_cycles_per_capsule,4.016
+imola_cqs_eco1,cell_area_um2,6121.84
+imola_cqs_eco1,core_area_um2,32711.6
+imola_cqs_eco1,die_area_um2,34316.1
+imola_cqs_eco1,excepted_endpoints,164
+imola_cqs_eco1,exceptions,11
+imola_cqs_eco1,hold_slack_ns,0.008562
+imola_cqs_eco1,max_delays_ns,1.176
+imola_cqs_eco1,period_ns,1.176
+imola_cqs_eco1,power_mw,122.644
+imola_cqs_eco1,setup_slack_ns,0.086506
+imola_cqs_eco1,synth_cells,32551
+imola_cqs_eco1,timed_endpoints,32786
+imola_cqs_eco1,wire_length_um,468821
