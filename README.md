@@ -32,32 +32,38 @@ are also those of the run of c70b3af, whose layout differs only in its pins
 being placed rather than fixed. "Sign-off" is
 the `signoff` command, "own" is a project script run by `make signoff` after
 it, and "estimate" marks a figure that rests on the SRAMs' typical-only views.
-Release 1.0's figures are in runs/release.rst. The ECO 1 columns are for the
-levels of release 1.2, which have not been run.
+Release 1.0's figures are in runs/release.rst. The ECO 1 columns are the
+whole `--record` runs of commit 102a3b5 on the ECO layouts made from those
+DEFs (final DEFs a0f8d5eb... and 781a6bc7..., runs/eco1.rst).
 
 | target | limit | 850 MHz | 1 GHz | 850 MHz, ECO 1 (`imola_cqs_eco1`) | 1 GHz, ECO 1 (`imola_cqs_1ghz_eco1`) | by |
 |---|---|---|---|---|---|---|
-| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +84.4 ps (func, SS) | +38.8 ps (func, SS; `core_rst_n` to `cpl_ready`) | not yet run | not yet run | sign-off |
-| hold, both modes, 8 ps uncertainty | 0 | +8.6 ps (FF) | +14.6 ps (FF) | not yet run | not yet run | sign-off |
-| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated at both grades | met, port skew 18.3 ps | met, port skew 14.3 ps | not yet run | not yet run | sign-off |
-| core insertion delay | 350 ps | 286.1 ps (SS) | 306.5 ps (SS) | not yet run | not yet run | own |
-| core skew over registers and macro clock pins | 80 ps | 37.7 ps (SS), 30.6 (TT), 32.4 (FF) | 25.5 ps (SS), 24.8 (TT), 27.6 (FF) | not yet run | not yet run | own |
-| bank macros to scheduler flops (plan) | 30 ps | 24.2 ps (SS) | 8.8 ps (SS) | not yet run | not yet run | own |
-| SLVT share | 35% of cells | 4.07% | 11.55% | not yet run | not yet run | own |
-| static IR drop per rail, SS, own power | 3% | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.83% (estimate) | not yet run | not yet run | sign-off |
-| grid tracks, the same grid at both grades | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | the same, 14.04% and 24.58% | not yet run | not yet run | own |
-| shapes above M7 | none | none | none | not yet run | not yet run | sign-off |
-| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows; LVS passed | 0 markers in 71 windows; LVS passed | not yet run | not yet run | sign-off |
-| sustained rate | 2.0 cycles per capsule | 1.741 | 1.763 | not yet run | not yet run | sign-off (bench) |
-| idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | the same bench | not yet run | not yet run | bench |
-| die area (outline goal), both grades | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | 34,316 um2, the same outline | not yet run | not yet run | sign-off |
-| placed instances | about 45,000 with taps and macros | 40,819 placed cells as sign-off counts them | 43,916 placed cells | not yet run | not yet run | sign-off |
-| coverage | 90% of lines and branches | 99.8% and 99.0% | the same RTL and bench | not yet run | not yet run | sign-off |
-| mutants caught | 85%, 70% in control logic | 90%, 75% | 90%, 75% | not yet run | not yet run | sign-off |
-| scan shift through every chain | no mismatch | 0 over 16 chains | 0 over 16 chains | not yet run | not yet run | own |
-| control outputs after reset, four-state | none unknown | 0 of 2,012 samples | 0 of 2,012 samples | not yet run | not yet run | own |
-| equivalence, RTL to final netlist | proved | proved | proved | not yet run | not yet run | sign-off |
-| power, workload at SS | reported | 122.7 mW, 111.8 mW of it macros (estimate) | 144.4 mW, 131.0 mW of it macros (estimate) | not yet run | not yet run | sign-off |
+| setup, both modes, SS/TT/FF, 5% OCV, 35 ps uncertainty | 0 | +84.4 ps (func, SS) | +38.8 ps (func, SS; `core_rst_n` to `cpl_ready`) | +86.5 ps (func, SS; same path) | +38.8 ps (func, SS; `core_rst_n` to `cpl_ready`) | sign-off |
+| hold, both modes, 8 ps uncertainty | 0 | +8.6 ps (FF) | +14.6 ps (FF) | +8.6 ps (FF) | +14.6 ps (FF) | sign-off |
+| port budgets (completions 620 ps, SQ-head 530, credits 450, descriptors 420, AHB 1.1 ns) | as stated at both grades | met, port skew 18.3 ps | met, port skew 14.3 ps | met, port skew 18.3 ps | met, port skew 14.5 ps | sign-off |
+| core insertion delay | 350 ps | 286.1 ps (SS) | 306.5 ps (SS) | 286.1 ps (SS) | 306.7 ps (SS) | own |
+| core skew over registers and macro clock pins | 80 ps | 37.7 ps (SS), 30.6 (TT), 32.4 (FF) | 25.5 ps (SS), 24.8 (TT), 27.6 (FF) | 37.6 ps (SS), 30.6 (TT), 32.4 (FF) | 25.7 ps (SS), 24.8 (TT), 27.6 (FF) | own |
+| bank macros to scheduler flops (plan) | 30 ps | 24.2 ps (SS) | 8.8 ps (SS) | 24.3 ps (SS) | 9.0 ps (SS) | own |
+| SLVT share | 35% of cells | 4.07% | 11.55% | 4.07% | 11.54% | own |
+| static IR drop per rail, SS, own power | 3% | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.83% (estimate) | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.83% (estimate) | sign-off |
+| grid tracks, the same grid at both grades | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | the same, 14.04% and 24.58% | 14.04%, 24.58%, unchanged | 14.04%, 24.58%, unchanged | own |
+| shapes above M7 | none | none | none | none | none | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows; LVS passed | 0 markers in 71 windows; LVS passed | 0 markers in the run's draw; LVS passed | 0 markers in the run's draw; LVS passed | sign-off |
+| sustained rate | 2.0 cycles per capsule | 1.741 | 1.763 | 1.741 | 1.763 | sign-off (bench) |
+| idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | the same bench | the patched bench, every run | the same bench | bench |
+| die area (outline goal), both grades | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | 34,316 um2, the same outline | 34,316 um2, unchanged | 34,316 um2, unchanged | sign-off |
+| placed instances | about 45,000 with taps and macros | 40,819 placed cells as sign-off counts them | 43,916 placed cells | 40,839 (20 added) | 43,936 (20 added) | sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.0% | the same RTL and bench | 99.8% and 99.0% (patched RTL and bench) | the same RTL and bench | sign-off |
+| mutants caught | 85%, 70% in control logic | 90%, 75% | 90%, 75% | 90%, 75% (patched RTL and bench) | the same | sign-off |
+| scan shift through every chain | no mismatch | 0 over 16 chains | 0 over 16 chains | 0 over 16 chains | 0 over 16 chains | own |
+| control outputs after reset, four-state | none unknown | 0 of 2,012 samples | 0 of 2,012 samples | 0 of 2,012 samples | 0 of 2,012 samples | own |
+| equivalence, RTL to final netlist | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | sign-off |
+| power, workload at SS | reported | 122.7 mW, 111.8 mW of it macros (estimate) | 144.4 mW, 131.0 mW of it macros (estimate) | 122.6 mW, 111.8 mW of it macros (estimate) | 144.3 mW, 131.0 mW of it macros (estimate) | sign-off |
+| ECO: start cells moved or removed | 0 | | | 0 | 0 | sign-off (frozen) |
+| ECO: cells added | 80 | | | 20 | 20 | sign-off (frozen) |
+| ECO: nets rerouted | 300 | | | 120 | 91 | sign-off (frozen) |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged | | | unchanged | unchanged | sign-off (frozen) |
+| ECO: views a drop-in for the grade's | abstract equal, models within 2 ps | | | abstract equal; 7 descriptor outputs up to 8.6 ps later at SS, stated | abstract equal; 7 descriptor outputs up to 6.1 ps later at SS, stated | own (`check-dropin`) |
 
 ## Releases
 
@@ -96,15 +102,18 @@ Release 1.2 leaves it as released and carries its change as `eco/rtl.patch`
 - Setup at the SRAM pins, power and static drop rest on the SRAMs'
   typical-only views, and LVS traces the GDS to the cells' pins, because the
   kit has no LVS deck.
-- Release 1.2 is specified but its levels have not been built or signed off.
+- ECO 1 moves the clock-to-output of seven descriptor outputs of each grade
+  by more than 2 ps against the grade's models (Integration notes, section
+  ECO 1 against its grades). Only one of them was traced to its cause.
 
 ## Building and checking
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, for both levels: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench, coverage and mutants checks, and the early sign-off run on the placed layout |
-| `make signoff` | for each level, synthesis to GDS, the testbench, the whole sign-off run, then the project's own checks on the same layout |
-| `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default or `imola_cqs_1ghz`) |
+| `make ci` | the test command, run by `.ci/run`, for both grades: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench and coverage checks, and the early sign-off run on the placed layout; for ECO 1 at 850 MHz: both patches applied (and refused by a changed source), the patched bench failing on the released RTL, equivalence of the patched netlist, sign-off's design, bench, coverage and mutants checks on the patched copy, and the early run on its synthesized netlist |
+| `make signoff` | for each of the four levels, synthesis to GDS (for an ECO level, the edit of its grade's routed database), the testbench, the whole sign-off run, then the project's own checks on the same layout |
+| `make handoff-ecos` | the views of both ECO levels with `make handoff`, and `make check-dropin` against the grade's views with its bad inputs (`make check-dropin-case`) |
+| `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default, `imola_cqs_1ghz`, or an ECO level, `imola_cqs_eco1` or `imola_cqs_1ghz_eco1`) |
 | `make handoff` | the views for the chip in `build/LEVEL/handoff`, each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
 | `make handoff-grades` | the views of both levels, and their abstracts compared in size, pins and supply shapes (`make check-abstracts`, which must fail on an abstract with one strap cut short) |
 | `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins (`PIN_POSITIONS=` lets the pin placer choose instead) |
@@ -119,7 +128,9 @@ CI runs `make ci`, which leaves some checks out. It stops the layout at
 placement, so the whole sign-off command, the project's own checks on the
 final layout, the views, the DRC draws and the chip trial run outside it, and
 so do the Murphi models (`make model`). The function checks run at 850 MHz
-only, since both grades share the RTL and the testbench.
+only, since both grades share the RTL and the testbench. Mutants run on the
+ECO 1 copy alone, since the released RTL and testbench are locked and a second
+mutant run would take CI past 20 minutes. No ECO layout is built in CI.
 
 `build/` holds every result and can be deleted, and `make` rebuilds it from the
 committed files. The layout runs at 8 threads (`FLOW_THREADS`), and a run
