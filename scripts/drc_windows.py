@@ -336,4 +336,5 @@ def main():
     print("drc_windows: PASS")
 
 
-main()
+if __name__ == "__main__":
+    main()
