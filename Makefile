@@ -227,6 +227,7 @@ include tools/views.mk
 -include flow/flow.mk
 include eco/eco.mk
 include scripts/checks.mk
+include eco/drc.mk
 include chip/chip.mk
 include tools/chip.mk
 
