@@ -198,6 +198,7 @@ Release 1.0's figures are in runs/release.rst.
 | `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins; the committed list came from the 850 MHz placement with the pin placer choosing inside each side's region (`PIN_POSITIONS=` builds that way) |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
 | `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold and the markers by rule; a draw with judged markers is counted and fails the count (needs the klayout Python module, `PYTHON_EXE`) |
+| `make eco-changed-windows`, `make eco-changed-windows-case` | for an ECO level, every DRC window in which a shape or label of the ECO GDS differs from its grade's GDS, by layer, and which of them the drc draws in `ECO_DRAWS` reached, with their markers (`make eco-drc-draws` makes the draws); the case target runs the comparison on ten inputs made from the ECO layout |
 | `make chip-trial`, `make chip-checks` | a trial top of two 1 GHz copies laid out from their hand-off views to detailed route in `build/chip`, and its checks (`make chip-checks-case` runs each on its bad input); outside CI, see the run record Chip trial |
 | `make bench` | the testbench runs of `design.json` in the simulator |
 | `make model` | the Murphi models of `model/` (outside CI) |
