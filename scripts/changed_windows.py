@@ -43,7 +43,8 @@ def record_digest(path):
 def read_die(path):
     if not Path(path).is_file():
         raise Failure(f"no DEF {path}")
-    head = Path(path).read_text()[:200000]
+    with open(path) as stream:
+        head = stream.read(200000)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", head, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", head, re.M)
     if not (units and die):
