@@ -59,7 +59,12 @@ x, y = middle((5, 7))
 path = copy_with("added_box", boxes=[((20, 0), db.DBox(x, y, x + 0.072, y + 0.5))])
 write_args("added_box", *compare, path)
 
-# one M2 label moved onto c10r12, with no shape changed
+# one M2 box in the last window of the grid, in its upper right corner
+left, bottom, right, top = grid.box(grid.columns - 1, grid.rows - 1)
+path = copy_with("corner_box", boxes=[((20, 0), db.DBox(right - 0.3, top - 0.6, right - 0.228, top - 0.1))])
+write_args("corner_box", *compare, path)
+
+# one M2 label added in c10r12, with no shape changed
 x, y = middle((10, 12))
 path = copy_with("added_label", labels=[((20, 2), db.DText("VSS", db.DTrans(x, y)))])
 write_args("added_label", *compare, path)
