@@ -235,6 +235,7 @@ include tools/views.mk
 include eco/eco.mk
 include eco/dropin.mk
 include scripts/checks.mk
+include eco/drc.mk
 include chip/chip.mk
 include tools/chip.mk
 
