@@ -48,7 +48,7 @@ DEFs (final DEFs a0f8d5eb... and 781a6bc7..., runs/eco1.rst).
 | static IR drop per rail, SS, own power | 3% | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.83% (estimate) | VDD 2.29%, VSS 2.41% (estimate) | VDD 2.68%, VSS 2.83% (estimate) | sign-off |
 | grid tracks, the same grid at both grades | 15% of M6, 25% of M7 | 14.04% (and 0.12% trunk), 24.58% | the same, 14.04% and 24.58% | 14.04%, 24.58%, unchanged | 14.04%, 24.58%, unchanged | own |
 | shapes above M7 | none | none | none | none | none | sign-off |
-| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows; LVS passed | 0 markers in 71 windows; LVS passed | 0 markers in the run's draw; LVS passed | 0 markers in the run's draw; LVS passed | sign-off |
+| DRC (stock classes aside), LVS | clean | 0 markers in 71 windows; LVS passed | 0 markers in 71 windows; LVS passed | 0 judged markers in 13 draws, 32 of 33 changed windows reached; LVS passed | 0 judged markers in 13 draws, 30 of 32 changed windows reached; LVS passed | sign-off |
 | sustained rate | 2.0 cycles per capsule | 1.741 | 1.763 | 1.741 | 1.763 | sign-off (bench) |
 | idle completion to descriptor | 14 cycles | 11, held by a bench assertion in every run | the same bench | the patched bench, every run | the same bench | bench |
 | die area (outline goal), both grades | 34,320 um2 | 34,316 um2 (219.13 x 156.60 um) | 34,316 um2, the same outline | 34,316 um2, unchanged | 34,316 um2, unchanged | sign-off |
@@ -102,6 +102,8 @@ Release 1.2 leaves it as released and carries its change as `eco/rtl.patch`
 - Setup at the SRAM pins, power and static drop rest on the SRAMs'
   typical-only views, and LVS traces the GDS to the cells' pins, because the
   kit has no LVS deck.
+- Three windows with changed shapes of the ECO layouts were reached by no
+  DRC draw (c16r06 at 850 MHz, c12r07 and c12r09 at 1 GHz, runs/eco1.rst).
 - ECO 1 moves the clock-to-output of seven descriptor outputs of each grade
   by more than 2 ps against the grade's models (Integration notes, section
   ECO 1 against its grades). Only one of them was traced to its cause.
