@@ -294,14 +294,17 @@ model's check of its descriptors covers the finding.
        Directed cases set it, and the existing coalescing cases keep their
        expected results.
      - The ECO levels' testbench with the ``coalesce`` cases unchanged, and
-       mutants on the patched RTL (run: runs/eco1.rst)
+       mutants on the patched RTL: bench 16 of 16, mutants 90% and 75% in
+       control logic in the ``--record`` runs of 102a3b5 (runs/eco1.rst)
    * - 34
      - Fill and decap cells listed under the exceptions of the frozen check
        make that check fail at the ECO levels.
      - serious
      - Nothing is listed for fill and decap, and no logic cell of the starting
        database is moved or removed.
-     - The frozen check of both ECO levels (run: runs/eco1.rst)
+     - The frozen check of both ECO levels, with no ``except``: 6 of 6
+       items, 0 cells moved or removed, 20 added at each grade, in the
+       ``--record`` runs of 102a3b5 (runs/eco1.rst)
    * - 35
      - The DRC draws take their windows by seed and cannot be aimed at the
        windows that the ECO changes. A change along the long net from the
@@ -311,7 +314,9 @@ model's check of its descriptors covers the finding.
      - Each slot's bit is gated ahead of the existing select, so only short
        nets inside the capsule builder change. The record lists the windows
        with changed shapes and which of them were drawn.
-     - The ECO's DRC draws and their window list (run: runs/eco1.rst)
+     - The ECO's DRC draws and their window list: 33 and 32 changed windows,
+       of which 13 draws a level reached 32 and 30, no judged marker
+       (runs/eco1.rst, section DRC windows with changed shapes)
    * - 36
      - With the model and testbench change inside the RTL patch, one reading
        of the rule would go into both the design and its check, and a mistake
@@ -320,5 +325,6 @@ model's check of its descriptors covers the finding.
      - The model and testbench changes are a patch of their own, written from
        the Specification apart from the RTL patch. The lock is not extended
        before the release.
-     - The two patches ``eco/rtl.patch`` and ``eco/bench.patch``
-       (run: runs/eco1.rst)
+     - The two patches ``eco/rtl.patch`` and ``eco/bench.patch``; the
+       patched bench fails on the released RTL (``make eco-bench-case``, in
+       CI)
