@@ -261,6 +261,26 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 in 273 windows (deck, 35 draws)
      - not read
      - drc_windows.rst
+   * - ECO 1 at 850 MHz (imola_cqs_eco1), whole sign-off with --record
+     - 102a3b5
+     - sign-off PASS, frozen 20 cells added, 120 nets rerouted, every own check passing
+     - +86.5 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,122 (sign-off cell area)
+     - eco1.rst
+   * - ECO 1 at 1 GHz (imola_cqs_1ghz_eco1), whole sign-off with --record
+     - 102a3b5
+     - sign-off PASS, frozen 20 cells added, 91 nets rerouted, every own check passing
+     - +38.8 (sign-off)
+     - 0
+     - +14.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 6,328 (sign-off cell area)
+     - eco1.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
