@@ -634,7 +634,9 @@ nearly all of it the build, and the three groups 970 s.
    * - rate (workload, mixed quanta)
      - 1.741 and 1.731 cycles per capsule
 
-The default draw sets aside 9 and 12 by the check's rule, as on the released
+The whole ``--record`` runs of 102a3b5 gave the same coverage and default-draw
+mutant figures at both ECO levels (runs/eco1.rst). The default draw sets aside
+9 and 12 by the check's rule, as on the released
 RTL. Its eight survivors are the mutants 0, 5, 21, 93, 94, 95, 101 and 105 of
 the section Mutants, at the same places and with the same changes, and no port
 shows them for the reasons given there. One mutant of this draw lies in the
