@@ -449,6 +449,48 @@ with one M7 box beside a strap among them. The whole sign-off command was not
 run again, since the layouts are release 1.1's. This hand-off is not named a
 release.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 9a63281. It adds functional ECO 1 (error completions
+solicited at once) as the levels ``imola_cqs_eco1`` and ``imola_cqs_1ghz_eco1``,
+made on the routed databases of release 1.1 (runs/eco1.rst). On a fresh clone
+of it, placed where the lock is found, with an empty ``HOME`` and an empty
+build folder, ``make signoff SIGNOFF_ARGS=--release && make handoff-ecos``
+rebuilt both grades from synthesis, edited both grades' routed databases,
+signed off all four levels with the release bars and ran every project check
+on each layout, then wrote the ECO levels' views and checked them. The whole
+run took 1 h 57 min while other runs shared the machine, 1 h 34 min of it
+sign-off and the own checks.
+
+::
+
+    SIGNOFF PASS imola_cqs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed   (each level)
+    check_floorplan place: 48 checks, 0 failed   (each ECO level)
+    compare_dropin: PASS   (each ECO level)
+
+The lock and the record were compared at every level. The final DEFs are
+those of the record runs: bde316e7... and 9f6abf2a... for the grades, as in
+release 1.1, and a0f8d5eb... and 781a6bc7... for the ECO levels. Ten own
+checks passed on each layout, and the floorplan check on each ECO database.
+``make handoff-ecos`` then wrote each ECO level's views, timed each model
+against the flat ECO block in the two-copy top (136 comparisons within their
+bounds at each level), read the abstract and the SS and FF models against
+sign-off's timing of the same DEF (``check_views`` PASS), caught every bad
+input of those checks and of the openings check, and found each ECO level a
+drop-in for its grade with the seven later descriptor outputs of each grade
+stated (Integration notes, section ECO 1 against its grades).
+``check-dropin-case`` caught its 18 bad copies at each level.
+
+Not run for release 1.2: the base grades' own hand-off (``make
+handoff-grades``, unchanged since the views after release 1.1), further DRC
+draws beyond those in runs/eco1.rst, and a chip-level layout with the ECO
+views. Later commits change records and documents only.
+
 RTL freeze
 ----------
 

@@ -281,6 +281,16 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 6,328 (sign-off cell area)
      - eco1.rst
+   * - release 1.2 bars at all four levels, fresh clone, empty HOME, then make handoff-ecos
+     - 9a63281
+     - sign-off PASS at four levels, lock and record compared, every own check and hand-off check passing
+     - +84.4, +38.8, +86.5, +38.8 (sign-off)
+     - 0
+     - +8.6, +14.6, +8.6, +14.6 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - as the record runs
+     - release.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and

@@ -72,7 +72,7 @@ DEFs (final DEFs a0f8d5eb... and 781a6bc7..., runs/eco1.rst).
 | 1.0 | 79a4dce | first release, the 850 MHz block from synthesis to GDS, signed off with the release bars | runs/release.rst |
 | 1.0.1 | 29a71b4 | hand-off views timed against the flat block, scan shift models and notes, on the layout of 1.0 | runs/release.rst |
 | 1.1 | 7936a67 | the 1 GHz grade beside the 850 MHz grade, V5 rows in the grid, every signal pin at one committed position, views that time a gate's inputs on one signal one by one and exceptions by grade | runs/release.rst |
-| 1.2 | (not yet made) | functional ECO 1, error completions solicited at once, as an ECO on both grades' routed databases | runs/eco1.rst |
+| 1.2 | 9a63281 | functional ECO 1, error completions solicited at once, as an ECO on both grades' routed databases (levels `imola_cqs_eco1`, `imola_cqs_1ghz_eco1`), with views shown to be drop-ins | runs/eco1.rst, runs/release.rst |
 
 Each release was signed off by `make signoff SIGNOFF_ARGS=--release` on a fresh
 clone with an empty `HOME` and an empty build folder, except 1.0.1, which kept
@@ -80,6 +80,10 @@ the layout of 1.0 and ran sign-off's timing group and the views again. No tag
 marks a release, and its commit names it. After release 1.1 the abstract leaves
 the M7 supply straps open (2040dc8), and a fresh clone of 788a387 rebuilt both
 layouts and passed `make handoff-grades`. That hand-off is not named a release.
+Release 1.2 was signed off at all four levels by the release bars on a fresh
+clone of 9a63281, which rebuilt the same four DEFs, and `make handoff-ecos`
+then passed in the same clone (1 h 57 min in all). The base grades' hand-off
+was not run again for it.
 
 The RTL in `rtl/` is frozen at fc880aa (runs/release.rst, section RTL freeze).
 Release 1.2 leaves it as released and carries its change as `eco/rtl.patch`
