@@ -116,7 +116,7 @@ Release 1.2 leaves it as released and carries its change as `eco/rtl.patch`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, for both grades: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock, design, bench and coverage checks, and the early sign-off run on the placed layout; for ECO 1 at 850 MHz: both patches applied (and refused by a changed source), the patched bench failing on the released RTL, equivalence of the patched netlist, sign-off's design, bench, coverage and mutants checks on the patched copy, and the early run on its synthesized netlist |
+| `make ci` | the test command, run by `.ci/run`, for both grades: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock and design checks, and the early sign-off run on the placed layout; for ECO 1 at 850 MHz: both patches applied (and refused by a changed source), the patched bench failing on the released RTL, equivalence of the patched netlist, sign-off's design, bench, coverage and mutants checks on the patched copy, and the early run on its synthesized netlist |
 | `make signoff` | for each of the four levels, synthesis to GDS (for an ECO level, the edit of its grade's routed database), the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make handoff-ecos` | the views of both ECO levels with `make handoff`, and `make check-dropin` against the grade's views with its bad inputs (`make check-dropin-case`) |
 | `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default, `imola_cqs_1ghz`, or an ECO level, `imola_cqs_eco1` or `imola_cqs_1ghz_eco1`) |
@@ -135,9 +135,11 @@ CI runs `make ci`, which leaves some checks out. It stops the layout at
 placement, so the whole sign-off command, the project's own checks on the
 final layout, the views, the DRC draws and the chip trial run outside it, and
 so do the Murphi models (`make model`). The function checks run at 850 MHz
-only, since both grades share the RTL and the testbench. Mutants run on the
-ECO 1 copy alone, since the released RTL and testbench are locked and a second
-mutant run would take CI past 20 minutes. No ECO layout is built in CI.
+only, since both grades share the RTL and the testbench. The bench, coverage
+and mutants run on the ECO 1 copy alone, since the released RTL and testbench
+are locked and running them on both took CI to 21 min 29 s. The released
+bench, coverage and mutants run in `make signoff`. No ECO layout is built in
+CI.
 
 `build/` holds every result and can be deleted, and `make` rebuilds it from the
 committed files. The layout runs at 8 threads (`FLOW_THREADS`), and a run
