@@ -8,6 +8,7 @@ PNR_EXE := /usr/local/bin/laypnr
 OPENROAD_EXE := $(PNR_EXE)
 OPENROAD_GUI_EXE := $(shell command -v openroad)
 export OPENROAD_EXE
+export HOLD_TOOL_TCL := $(CURDIR)/tools/hold.tcl
 
 SYNTH_THREADS := 8
 CHECK_THREADS := 4
