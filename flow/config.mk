@@ -79,19 +79,36 @@ export CTS_MACRO_CLOCK_PIN = clk
 export CTS_MACRO_CELL = BUFx4_ASAP7_75t_L
 export CTS_TAP_DELAY_CELL = BUFx4_ASAP7_75t_L
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PORT_BUFFERS_AT_PIN = tick_1us
 # Repair works to 50 ps of setup slack on the flow's own estimate. At 0 the
 # sign-off margin was left to the placement (+104 ps, then +45 ps after a grid
 # change moved it).
 export SETUP_SLACK_MARGIN = 50
-export HOLD_SLACK_MARGIN = 10
-# At 1 GHz sign-off read hold 10 to 20 ps under the flow's estimate and
-# missed by 1 to 2 ps at FF, on input ports (scan_in and cpl_data to their
-# first registers) and on a scan path between units, so that grade repairs
-# hold to 20 ps. Its macro clock pins take BUFx6f leaf buffers: with BUFx4 the
-# macros of banks 2 and 3 were clocked 35.6 ps from the scheduler flops (SS),
-# where the plan allows 30. The 850 MHz grade keeps its release settings.
+
+# The platform bars the kit's hold cells with every xp cell, and hold repair
+# alone takes HB1xp67 and HB4xp67 back (flow/hold_repair.tcl), since an HB1
+# gives more delay than a BUFx2 in less area and synthesis and setup repair
+# have no use for them.
+export HOLD_CELLS = HB1xp67 HB4xp67
+export HOLD_HB4_SHORTFALL = 20
+export HOLD_SETUP_RESERVE = HB4xp67 150 HB1xp67 60 BUFx2 40
+
+# Hold margins by class of endpoint, from the gap between the global-route
+# estimate and sign-off's hold at FF on the release 1.1 layouts (the 90th
+# percentile over ends within 30 ps): at 850 MHz 14.4 ps at SRAM inputs,
+# 8.4 ps at port input registers and 2.4 ps on scan and other paths.
+export HOLD_SLACK_MARGIN = 3
+export HOLD_MACRO_MARGIN = 15
+export HOLD_PORT_MARGIN = 12
+
+# At 1 GHz the gap is 7.5 ps at SRAM inputs, 0.8 ps at port input registers
+# and 3.3 ps on scan paths. Its macro clock pins take BUFx6f leaf buffers:
+# with BUFx4 the macros of banks 2 and 3 were clocked 35.6 ps from the
+# scheduler flops (SS), where the plan allows 30.
 ifeq ($(LEVEL),imola_cqs_1ghz)
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 4
+export HOLD_MACRO_MARGIN = 10
+export HOLD_PORT_MARGIN = 5
 export CTS_MACRO_CELL = BUFx6f_ASAP7_75t_L
 endif
 

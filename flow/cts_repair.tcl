@@ -53,6 +53,30 @@ if { [llength $port_buffers] > 0 } {
 }
 utl::info FLW 213 "[llength $port_buffers] input ports buffered again: [lmap name $port_buffers { string range $name 12 end }]"
 
+# port buffers beside their pins
+# placement takes the buffer of a wide fanout input to its loads, which
+# leaves the long wire on the port net, outside the timing model's arcs.
+# These buffers are moved to their pins and held there.
+set held_buffers {}
+foreach name $::env(PORT_BUFFERS_AT_PIN) {
+  set bterm [$block findBTerm $name]
+  set loads [[$bterm getNet] getITerms]
+  if { [llength $loads] != 1 || ![is_repeater [[[lindex $loads 0] getInst] getMaster]] } {
+    utl::error FLW 216 "port $name has no buffer of its own"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend held_buffers $buffer
+}
+detailed_placement
+foreach buffer $held_buffers {
+  $buffer setPlacementStatus FIRM
+  lassign [$buffer getLocation] x y
+  utl::report [format "%s held at (%.2f, %.2f)" [$buffer getName] [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]]
+}
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
@@ -172,7 +196,9 @@ utl::info FLW 214 "[llength $delays] delay buffers in front of taps: $delays"
 report_clock_skew
 report_clock_skew -hold
 
-repair_timing_helper
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold_by_class 0 0 0
+stock_repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

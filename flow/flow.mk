@@ -83,9 +83,9 @@ $(eval $(call flow_stage,3_5_place_dp,$(flow_results)/3_4_place_resized.odb))
 $(eval $(call flow_stage,3_place,$(flow_results)/3_5_place_dp.odb))
 
 $(eval $(call flow_stage,4_1_cts,$(flow_results)/3_place.odb $(flow_objects)/cts.settings \
-	flow/cts_trunk.tcl flow/cts_repair.tcl $(FLOW_SDC) $(LAYOUT_TOOL_TCL)))
+	flow/cts_trunk.tcl flow/cts_repair.tcl flow/hold_repair.tcl $(FLOW_SDC) $(LAYOUT_TOOL_TCL) $(HOLD_TOOL_TCL)))
 $(eval $(call flow_stage,4_cts,$(flow_results)/4_1_cts.odb))
-$(eval $(call flow_stage,5_1_grt,$(flow_results)/4_cts.odb $(flow_objects)/route.settings flow/route_layers.tcl \
+$(eval $(call flow_stage,5_1_grt,$(flow_results)/4_cts.odb $(flow_objects)/route.settings flow/route_layers.tcl flow/hold_repair.tcl $(HOLD_TOOL_TCL) \
 	$(ROUTE_TOOL_TCL)))
 $(eval $(call flow_stage,5_2_route,$(flow_results)/5_1_grt.odb flow/route_fill.tcl $(ROUTE_TOOL_TCL)))
 $(eval $(call flow_stage,5_3_fillcell,$(flow_results)/5_2_route.odb))
