@@ -52,6 +52,18 @@ export PDN_M7_PAIRS = 7
 export PDN_M7_WIDTH = 0.544
 
 # place
+# spare groups for metal-only fixes, placed and fixed before global
+# placement, one to each grid cell of at most SPARE_GROUP_PITCH um that holds
+# row space (make check-floorplan holds the count and the reach)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_GROUP_PITCH = 21
+export SPARE_GROUPS = 68
+export SPARE_MAX_DISTANCE = 15
+export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                     NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R \
+                     AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R L
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 15 ahb_hclk 1
 export SCAN_MAX_LENGTH = 600

@@ -16,7 +16,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(FLOW_SDC) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) TIMING_SDC=$(FLOW_SDC)
 
 .PHONY: floorplan place cts route final pin-positions check-floorplan check-floorplan-case place-congestion \
-	floorplan-image place-image final-image
+	floorplan-image place-image final-image spare-image
 
 floorplan: $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.def
 place: $(flow_results)/3_place.odb $(flow_results)/3_place.def
