@@ -542,6 +542,93 @@ proc run_checks { } {
   }
   verdict "scan flops on chains" "$on_chain of [llength $scan_flops]" "all" [expr { $on_chain == [llength $scan_flops] }]
 
+  # spare cells
+  set spares {}
+  foreach inst [$block getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      lappend spares $inst
+      dict lappend spare_groups [lindex [split [$inst getName] _] 1] $inst
+    }
+  }
+  set group_count [expr { [info exists spare_groups] ? [dict size $spare_groups] : 0 }]
+  verdict "spare groups" "$group_count, [llength $spares] cells" "$::env(SPARE_GROUPS)" \
+    [expr { $group_count == $::env(SPARE_GROUPS) }]
+
+  set boxes {}
+  if { $group_count > 0 } {
+    dict for { number cells } $spare_groups {
+      set box [[lindex $cells 0] getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+      foreach inst $cells {
+        set box [$inst getBBox]
+        set left [expr { min($left, [$box xMin]) }]
+        set bottom [expr { min($bottom, [$box yMin]) }]
+        set right [expr { max($right, [$box xMax]) }]
+        set top [expr { max($top, [$box yMax]) }]
+      }
+      lappend boxes [list $left $bottom $right $top]
+    }
+  }
+  set farthest 0.0
+  set step [expr { round($dbu) }]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set points [list [$box xMin] [$box xMax]]
+    for { set x [expr { [$box xMin] + $step / 2 }] } { $x < [$box xMax] } { incr x $step } {
+      lappend points $x
+    }
+    foreach x $points {
+      set nearest 1e12
+      foreach spare_box $boxes {
+        lassign $spare_box left bottom right top
+        set nearest [expr { min($nearest, hypot(max($left - $x, 0, $x - $right), max($bottom - $y, 0, $y - $top))) }]
+      }
+      set farthest [expr { max($farthest, $nearest) }]
+    }
+  }
+  verdict "spare reach" [format "%.2f um" [um $farthest]] "at most $::env(SPARE_MAX_DISTANCE) um" \
+    [expr { [um $farthest] <= $::env(SPARE_MAX_DISTANCE) }]
+
+  set open_inputs 0
+  set loaded_outputs 0
+  set loose 0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED} || ![string match *_R [$master getName]] || ![$inst isDoNotTouch] } {
+      incr loose
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] } {
+        set tied 0
+        if { $net != "NULL" } {
+          foreach driver [$net getITerms] {
+            if { [$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+              set tied 1
+            }
+          }
+        }
+        if { !$tied } {
+          incr open_inputs
+          if { $open_inputs <= 5 } {
+            puts "     [$inst getName]/[[$iterm getMTerm] getName] not on a tie-low output"
+          }
+        }
+      } elseif { [$iterm isOutputSignal] && ![string match TIELO* [$master getName]] && $net != "NULL" &&
+                 [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        incr loaded_outputs
+        if { $loaded_outputs <= 5 } {
+          puts "     [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      }
+    }
+  }
+  verdict "spare inputs tied" "$open_inputs open" "all on tie-low" [expr { $open_inputs == 0 && [llength $spares] > 0 }]
+  verdict "spare outputs open" "$loaded_outputs loaded" "none loaded" [expr { $loaded_outputs == 0 }]
+  verdict "spares fixed, RVT, dont-touch" "[expr { [llength $spares] - $loose }] of [llength $spares]" "all" \
+    [expr { $loose == 0 }]
+
   set first_stages 0
   foreach inst $scan_flops {
     if { [string match $::env(SCAN_SYNC_FIRST_STAGE) [plain [$inst getName]]] } {

@@ -55,3 +55,20 @@ $first disconnect
 # signal routing allowed on M8
 set ::env(MAX_ROUTING_LAYER) M8
 
+# spare group 5 removed
+[$block findNet spare_05_tie] setDoNotTouch 0
+foreach inst [$block getInsts] {
+  if { [string match spare_05_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+
+# one spare input of group 6 left open
+foreach inst [$block getInsts] {
+  if { [string match spare_06_*NAND2* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    [$inst findITerm A] disconnect
+  }
+}
