@@ -74,7 +74,7 @@ $(eval $(call flow_stage,2_3_floorplan_tapcell,$(flow_results)/2_2_floorplan_mac
 $(eval $(call flow_stage,2_4_floorplan_pdn,$(flow_results)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_straps.tcl))
 $(eval $(call flow_stage,2_floorplan,$(flow_results)/2_4_floorplan_pdn.odb))
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(flow_results)/2_floorplan.odb \
-	$(flow_objects)/place.settings flow/scan_stitch.tcl))
+	$(flow_objects)/place.settings flow/spare_cells.tcl flow/scan_stitch.tcl))
 $(eval $(call flow_stage,3_2_place_iop,$(flow_results)/3_1_place_gp_skip_io.odb flow/pins.tcl \
 	flow/pin_positions.txt))
 $(eval $(call flow_stage,3_3_place_gp,$(flow_results)/3_2_place_iop.odb))
@@ -170,6 +170,15 @@ $(FLOW_BUILD)/%.png: $(flow_results)/%.def $(flow_objects)/vars.tcl
 	  $(flow_viewer) -no_init -exit flow/picture.tcl
 	convert $(@:.png=_full.png) -resize 800x -colors 32 PNG8:$@
 	rm $(@:.png=_full.png)
+
+# the placed 850 MHz design with its spare groups marked, committed as
+# runs/spare_cells.png
+spare-image: $(flow_results)/3_place.def $(flow_objects)/vars.tcl flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(FLOW_BUILD)/spare_cells_full.png FLOW_IMAGE_WIDTH=2000 \
+	  FLOW_SETTINGS=$(flow_objects)/vars.tcl FLOW_HIGHLIGHT='spare_*' \
+	  $(flow_viewer) -gui -no_init -exit flow/picture.tcl
+	convert $(FLOW_BUILD)/spare_cells_full.png -resize 800x -colors 32 PNG8:runs/spare_cells.png
+	rm $(FLOW_BUILD)/spare_cells_full.png
 
 # The placed design must be fully constrained, with legal macros and every
 # supply pin on one grid, and the constraints must read without a warning.
