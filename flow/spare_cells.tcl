@@ -119,7 +119,7 @@ set spare_area 0.0
 foreach group $groups {
   lassign $group x y index orient
   set prefix [format "spare_%02d" $number]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   [$tie findITerm $tie_pin] connect $tie_net
   set cells [list $tie]

@@ -56,7 +56,7 @@ $first disconnect
 set ::env(MAX_ROUTING_LAYER) M8
 
 # spare group 5 removed
-[$block findNet spare_05_tie] setDoNotTouch 0
+[$block findNet spare_05_low] setDoNotTouch 0
 foreach inst [$block getInsts] {
   if { [string match spare_05_* [$inst getName]] } {
     $inst setDoNotTouch 0
