@@ -794,6 +794,52 @@ edges):
 Macro placement, pin placement and the grid are scripts that find their objects
 by query.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only fixes are placed in groups before global placement,
+fixed and dont-touch. A group contains one tie-low cell and ten regular-Vt logic
+cells, and every input of the logic cells is tied to the tie-low output, while
+the outputs are left open. Registers are not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+   * - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 1 each
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+A group is 3.51 um wide and one row tall. The groups stand on a grid over the
+core with a pitch of at most 21 um (``SPARE_GROUP_PITCH``), so the
+214.81 x 152.28 um core is cut into 11 x 8 cells of 19.53 x 19.04 um. Each
+cell that holds row space for a whole group gets one, in the row and at the
+site nearest its centre, and 68 of the 88 cells do. Every bank channel holds
+two groups. A point of the rows is then at most 12.40 um from a group, within
+the 15 um that a fix may reach. The strips between the corner macros and the
+west and east core edges hold no rows, because they are narrower than a tap row
+piece, so no cell stands there and they are not counted. The 748 cells are
+2.0% of the 37,440 logic cells of the 850 MHz placement by count and take
+61.5 um\ :sup:`2`. ``runs/spare_cells.png`` (``make spare-image``) shows the
+groups on that placement.
+
+Instances are named ``spare_NN_*`` by group, with the tie net
+``spare_NN_low``. A net and a cell of one name would make the written netlist
+unreadable to sign-off. Both grades have the same die and macros, so their
+groups stand at the same sites.
+
 Clocking
 --------
 

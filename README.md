@@ -122,6 +122,7 @@ Release 1.2 leaves it as released and carries its change as `eco/rtl.patch`
 | `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default, `imola_cqs_1ghz`, or an ECO level, `imola_cqs_eco1` or `imola_cqs_1ghz_eco1`) |
 | `make handoff` | the views for the chip in `build/LEVEL/handoff`, each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
 | `make handoff-grades` | the views of both levels, and their abstracts compared in size, pins and supply shapes (`make check-abstracts`, which must fail on an abstract with one strap cut short) |
+| `make spare-image` | writes `runs/spare_cells.png`, the placed 850 MHz design with its spare groups marked |
 | `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins (`PIN_POSITIONS=` lets the pin placer choose instead) |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
 | `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold and the markers by rule; a draw with judged markers is counted and fails the count (needs the klayout Python module, `PYTHON_EXE`) |
