@@ -826,7 +826,8 @@ A group is 3.51 um wide and one row tall. The groups stand on a grid over the
 core with a pitch of at most 21 um (``SPARE_GROUP_PITCH``), so the
 214.81 x 152.28 um core is cut into 11 x 8 cells of 19.53 x 19.04 um. Each
 cell that holds row space for a whole group gets one, in the row and at the
-site nearest its centre, and 68 of the 88 cells do. Every bank channel holds
+site nearest its centre, and 68 of the 88 cells do (figures of the placement
+of bb9c30e at both grades). Every bank channel holds
 two groups. A point of the rows is then at most 12.40 um from a group, within
 the 15 um that a fix may reach. The strips between the corner macros and the
 west and east core edges hold no rows, because they are narrower than a tap row
