@@ -171,6 +171,44 @@ own-checks-selftest:
 	  echo "caught: $$target on $$input: $$(grep -m1 "^$$expected" $$log)"; \
 	done < tests/cases/own_checks.expected
 
+# hold cells by the class of the endpoint that each chain serves, on the
+# level's final layout or on the layout folder that HOLD_RESULTS names, with
+# the activity and parasitics of a sign-off run of the same layout
+HOLD_RESULTS ?= $(CHECK_RESULTS)
+HOLD_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+HOLD_SPEF_SS ?= $(HOLD_SIGNOFF)/parasitics/SS.spef
+HOLD_SPEF_FF ?= $(or $(wildcard $(HOLD_SIGNOFF)/parasitics/FF.spef),$(HOLD_SPEF_SS))
+HOLD_ACTIVITY ?= $(HOLD_SIGNOFF)/activity/activity.tcl
+HOLD_DIR ?= $(CHECK_DIR)/hold_classes
+hold_classes = HOLD_DB=$(1) HOLD_SDC=$(HOLD_RESULTS)/6_final.sdc \
+    HOLD_LIBS_SS="$(call check_libs,SS)" HOLD_LIBS_FF="$(call check_libs,FF)" \
+    HOLD_SPEF_SS=$(HOLD_SPEF_SS) HOLD_SPEF_FF=$(HOLD_SPEF_FF) HOLD_ACTIVITY=$(2) \
+    HOLD_TABLE=$(3).txt HOLD_RST=$(3).rst $(flow_router) -no_init -exit scripts/hold_classes.tcl > $(3).log 2>&1
+
+.PHONY: hold-classes hold-classes-case
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	@$(call hold_classes,$(HOLD_RESULTS)/6_final.odb,$(HOLD_ACTIVITY),$(HOLD_DIR)/hold_classes); \
+	  $(call check_verdict,$(HOLD_DIR)/hold_classes.log)
+	@cat $(HOLD_DIR)/hold_classes.txt
+
+# the table must fail on the activity written from the testbench top rather
+# than from the design under test, and on a copy of the layout in which the
+# load of one hold chain is cut off
+hold-classes-case:
+	@mkdir -p $(HOLD_DIR)/cases
+	sed 's/^set "::so::activity(/set "::so::activity(imola_cqs_tb.dut./' $(HOLD_ACTIVITY) > $(HOLD_DIR)/cases/other_scope.tcl
+	! $(call hold_classes,$(HOLD_RESULTS)/6_final.odb,$(HOLD_DIR)/cases/other_scope.tcl,$(HOLD_DIR)/cases/other_scope)
+	grep '^FAIL hold_classes: activity covers 0.00 %' $(HOLD_DIR)/cases/other_scope.log
+	CASE_IN=$(HOLD_RESULTS)/6_final.odb CASE_OUT=$(HOLD_DIR)/cases/load_cut.odb \
+	  $(flow_router) -no_init -exit tests/cases/hold_load_cut.tcl > $(HOLD_DIR)/cases/load_cut_make.log 2>&1 \
+	  || { tail -3 $(HOLD_DIR)/cases/load_cut_make.log; false; }
+	! $(call hold_classes,$(HOLD_DIR)/cases/load_cut.odb,$(HOLD_ACTIVITY),$(HOLD_DIR)/cases/load_cut)
+	grep "^NOTE unclassified: chain of $$(awk '/^cut /{print $$2}' $(HOLD_DIR)/cases/load_cut_make.log) .* has no hold path" \
+	  $(HOLD_DIR)/cases/load_cut.log
+	grep '^FAIL hold_classes: [0-9]* hold cells or chains cannot be classified' $(HOLD_DIR)/cases/load_cut.log
+	rm $(HOLD_DIR)/cases/load_cut.odb
+
 # DRC windows
 # sign-off's deck runs on a draw of windows; each seed draws others, and the
 # count adds up the distinct windows over all draws of one layout
