@@ -173,7 +173,9 @@ own-checks-selftest:
 
 # hold cells by the class of the endpoint that each chain serves, on the
 # level's final layout or on the layout folder that HOLD_RESULTS names, with
-# the activity and parasitics of a sign-off run of the same layout
+# the activity and parasitics of a sign-off run of the same layout. A run of
+# the power group extracts SS alone, and its SPEF serves FF too, because the
+# kit has one set of extraction rules.
 HOLD_RESULTS ?= $(CHECK_RESULTS)
 HOLD_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
 HOLD_SPEF_SS ?= $(HOLD_SIGNOFF)/parasitics/SS.spef
@@ -183,7 +185,7 @@ HOLD_DIR ?= $(CHECK_DIR)/hold_classes
 hold_classes = HOLD_DB=$(1) HOLD_SDC=$(HOLD_RESULTS)/6_final.sdc \
     HOLD_LIBS_SS="$(call check_libs,SS)" HOLD_LIBS_FF="$(call check_libs,FF)" \
     HOLD_SPEF_SS=$(HOLD_SPEF_SS) HOLD_SPEF_FF=$(HOLD_SPEF_FF) HOLD_ACTIVITY=$(2) \
-    HOLD_TABLE=$(3).txt HOLD_RST=$(3).rst $(flow_router) -no_init -exit scripts/hold_classes.tcl > $(3).log 2>&1
+    HOLD_TABLE=$(3).txt HOLD_RST=$(3).rst HOLD_CHAINS=$(3)_chains.txt $(flow_router) -no_init -exit scripts/hold_classes.tcl > $(3).log 2>&1
 
 .PHONY: hold-classes hold-classes-case
 hold-classes:

@@ -123,6 +123,7 @@ Release 1.2 leaves it as released and carries its change as `eco/rtl.patch`
 | `make handoff` | the views for the chip in `build/LEVEL/handoff`, each model compared with the flat block in a top of two copies, and the views read against the sign-off timing of the same layout, which must have run first |
 | `make handoff-grades` | the views of both levels, and their abstracts compared in size, pins and supply shapes (`make check-abstracts`, which must fail on an abstract with one strap cut short) |
 | `make pin-positions` | writes `flow/pin_positions.txt` from the level's placed pins (`PIN_POSITIONS=` lets the pin placer choose instead) |
+| `make hold-classes` | the hold cells of the final layout (or of the folder `HOLD_RESULTS`) by the class of the endpoint that each chain serves, with area, chain lengths and their share of the logic's workload power at SS, from the activity and parasitics of a sign-off run (`HOLD_SIGNOFF`); `make hold-classes-case` sees it fail on activity of another scope and on a cut hold chain |
 | `make path-classes` | the worst setup slack of each path class of the 1 GHz plan at SS, from both levels' sign-off runs |
 | `make drc-draws` | sign-off's DRC check alone over 41 draws of windows (`DRC_SEEDS`), each in its own folder, and the count of distinct windows checked with what the undrawn ones hold and the markers by rule; a draw with judged markers is counted and fails the count (needs the klayout Python module, `PYTHON_EXE`) |
 | `make eco-changed-windows`, `make eco-changed-windows-case` | for an ECO level, every DRC window in which a shape or label of the ECO GDS differs from its grade's GDS, by layer, and which of them the drc draws in `ECO_DRAWS` reached, with their markers (`make eco-drc-draws` makes the draws); the case target runs the comparison on inputs made from the ECO layout |
