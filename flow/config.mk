@@ -103,6 +103,7 @@ export SETUP_SLACK_MARGIN = 50
 # have no use for them.
 export HOLD_CELLS = HB1xp67 HB4xp67
 export HOLD_HB4_SHORTFALL = 20
+export HOLD_GROUP_BIN = 10
 export HOLD_SETUP_RESERVE = HB4xp67 150 HB1xp67 60 BUFx2 40
 
 # Hold margins by class of endpoint, from the gap between the global-route
@@ -127,6 +128,15 @@ endif
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
+# the last hold misses are mended on the extracted wires (flow/hold_eco.tcl),
+# to margins from the gap between the flow's extraction and sign-off's hold
+# at FF on the first layout of these settings: 6.7 ps at SRAM inputs (90th
+# percentile), 1.8 ps on scan paths, 1.0 ps at port input registers
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
+export HOLD_ROUTED_MARGIN = 3
+export HOLD_ROUTED_MACRO_MARGIN = 8
+export HOLD_ROUTED_CLEARANCE = 4
+export HOLD_ROUTED_ROUNDS = 2
 
 # final
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

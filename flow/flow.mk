@@ -87,7 +87,8 @@ $(eval $(call flow_stage,4_1_cts,$(flow_results)/3_place.odb $(flow_objects)/cts
 $(eval $(call flow_stage,4_cts,$(flow_results)/4_1_cts.odb))
 $(eval $(call flow_stage,5_1_grt,$(flow_results)/4_cts.odb $(flow_objects)/route.settings flow/route_layers.tcl flow/hold_repair.tcl $(HOLD_TOOL_TCL) \
 	$(ROUTE_TOOL_TCL)))
-$(eval $(call flow_stage,5_2_route,$(flow_results)/5_1_grt.odb flow/route_fill.tcl $(ROUTE_TOOL_TCL)))
+$(eval $(call flow_stage,5_2_route,$(flow_results)/5_1_grt.odb flow/route_fill.tcl flow/hold_eco.tcl \
+	flow/hold_repair.tcl $(HOLD_TOOL_TCL) $(ROUTE_TOOL_TCL)))
 $(eval $(call flow_stage,5_3_fillcell,$(flow_results)/5_2_route.odb))
 $(eval $(call flow_stage,5_route,$(flow_results)/5_3_fillcell.odb))
 # an ECO level starts from its grade's routed database (eco/eco.mk)

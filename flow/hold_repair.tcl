@@ -55,6 +55,32 @@ proc cell_for_pin { cells lack setup } {
   return ""
 }
 
+# one cell serves the failing pins of a net within a bin of HOLD_GROUP_BIN
+# um, and stands at their centre, so that it drives no long wire
+proc pin_location { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
+proc pin_bin { pin } {
+  set bin $::env(HOLD_GROUP_BIN)
+  return [lmap value [pin_location $pin] { expr { int(floor($value / $bin)) } }]
+}
+
+proc pins_centre { pins } {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  return [list [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]]
+}
+
 proc repair_class_hold { class pins margin cells } {
   set inserted [dict create]
   set skipped 0
@@ -70,14 +96,14 @@ proc repair_class_hold { class pins margin cells } {
         incr skipped
         continue
       }
-      dict lappend loads "$cell [get_full_name [get_nets -of_objects $pin]]" $pin
+      dict lappend loads "$cell [get_full_name [get_nets -of_objects $pin]] [pin_bin $pin]" $pin
     }
     dict for { key loaded } $loads {
       lassign $key cell
       set name [string cat $cell _ASAP7_75t_R]
       free_hold_cell $name
       set buffer [insert_buffer -buffer_cell [get_lib_cells */$name] -load_pins $loaded \
-        -buffer_name hold_$class -net_name hold_${class}_net]
+        -location [pins_centre $loaded] -buffer_name hold_$class -net_name hold_${class}_net]
       # kept from the sizing of later repairs, which took HB4 back to HB1
       set_dont_touch $buffer
       dict incr inserted $cell
