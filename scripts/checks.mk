@@ -194,6 +194,20 @@ hold-classes:
 	  $(call check_verdict,$(HOLD_DIR)/hold_classes.log)
 	@cat $(HOLD_DIR)/hold_classes.txt
 
+# hold margins: the gap between the flow's own hold at FF (on global routes,
+# GAP_STAGE=grt, or on the final extraction, final) and sign-off's, by class
+# of endpoint, on the same layout, over the ends within GAP_NEAR ps of failing
+GAP_STAGE ?= grt
+GAP_NEAR ?= 30
+GAP_SETTINGS ?= $(flow_objects)/vars.tcl
+.PHONY: hold-gap
+hold-gap:
+	@mkdir -p $(HOLD_DIR)
+	cd $(HOLD_RESULTS) && GAP_STAGE=$(GAP_STAGE) GAP_RESULTS=$(HOLD_RESULTS) GAP_OUT=$(HOLD_DIR)/hold_gap_$(GAP_STAGE).tsv \
+	  FLOW_SETTINGS=$(GAP_SETTINGS) FLOW_HOME=$(FLOW_HOME) $(flow_router) -no_init -exit $(CURDIR)/scripts/hold_gap.tcl \
+	  > $(HOLD_DIR)/hold_gap_$(GAP_STAGE).log 2>&1 || { tail -5 $(HOLD_DIR)/hold_gap_$(GAP_STAGE).log; exit 1; }
+	python3 scripts/hold_gap.py $(HOLD_DIR)/hold_gap_$(GAP_STAGE).tsv $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv $(GAP_NEAR)
+
 # the table must fail on the activity written from the testbench top rather
 # than from the design under test, and on a copy of the layout in which the
 # load of one hold chain is cut off
