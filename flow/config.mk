@@ -130,11 +130,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
 # the last hold misses are mended on the extracted wires (flow/hold_eco.tcl),
 # to margins from the gap between the flow's extraction and sign-off's hold
-# at FF on the first layout of these settings: 6.7 ps at SRAM inputs (90th
-# percentile), 1.8 ps on scan paths, 1.0 ps at port input registers
+# at FF (make hold-gap GAP_STAGE=final), the largest over ends within 10 ps
+# of failing on the layouts of 413af68: at 850 MHz 6.3 ps on scan paths,
+# 5.6 ps at port input registers and 8.8 ps at SRAM inputs, at 1 GHz 6.9,
+# 4.0 and 4.7 ps
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
-export HOLD_ROUTED_MARGIN = 3
-export HOLD_ROUTED_MACRO_MARGIN = 8
+export HOLD_ROUTED_MARGIN = 7
+export HOLD_ROUTED_MACRO_MARGIN = 9
+ifeq ($(LEVEL),imola_cqs_1ghz)
+export HOLD_ROUTED_MACRO_MARGIN = 5
+endif
 export HOLD_ROUTED_CLEARANCE = 4
 export HOLD_ROUTED_ROUNDS = 2
 

@@ -245,7 +245,7 @@ drc-draws:
 	@for seed in $(DRC_SEEDS); do \
 	  [ -f $(BUILD)/signoff/drc_$$seed/report.json ] && continue; \
 	  if [ $$seed = default ]; then draw=""; else draw="--seed $$seed"; fi; \
-	  signoff run signoff/$(TOP).toml --only drc $$draw --out $(BUILD)/signoff/drc_$$seed -j $(DRC_JOBS) \
+	  signoff run signoff/$(LEVEL).toml --only drc $$draw --out $(BUILD)/signoff/drc_$$seed -j $(DRC_JOBS) \
 	    > $(BUILD)/signoff/drc_$$seed.log 2>&1 || tail -3 $(BUILD)/signoff/drc_$$seed.log; \
 	done
 	@mkdir -p $(DRC_CASES)
