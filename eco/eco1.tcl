@@ -1,8 +1,3 @@
-# functional ECO 1: a capsule whose CQE status field (dword 3, bits 31:17)
-# is not zero is offered to its bank with no more pending, so that the bank
-# sets the solicited-event flag. Each held slot's more-pending bit is gated
-# by its own status field ahead of the status-slot select.
-
 source $::env(ECO_SETTINGS)
 read_db $::env(ECO_START_DB)
 set db [ord::get_db]
