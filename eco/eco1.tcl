@@ -306,12 +306,12 @@ for { set slot 0 } { $slot < 4 } { incr slot } {
 
 note "cells added: [llength $new_insts], nets touched: [llength $touched_nets]"
 
-# each new cell goes beside the pins it joins; fill and decap within a few
-# sites of that spot give way
+# each new cell goes beside the pins it joins; fill and decap around that
+# spot give way, in a window that widens from 12 sites until they free twice
+# the cell's width, since a crowded spot leaves the legalizer short
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
-set clear_x [expr { 12 * $site_width }]
 set clear_y $row_height
 set removed 0
 dict for {inst centre} $targets {
@@ -321,15 +321,23 @@ dict for {inst centre} $targets {
   set y [expr { $y - [$master getHeight] / 2 }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  foreach other [$block getInsts] {
-    if { [[$other getMaster] getType] ne "CORE_SPACER" } {
-      continue
+  set freed 0
+  foreach sites { 12 24 48 96 } {
+    set clear_x [expr { $sites * $site_width }]
+    foreach other [$block getInsts] {
+      if { [[$other getMaster] getType] ne "CORE_SPACER" } {
+        continue
+      }
+      set box [$other getBBox]
+      if { [$box xMax] > $x - $clear_x && [$box xMin] < $x + [$master getWidth] + $clear_x
+           && [$box yMax] > $y - $clear_y && [$box yMin] < $y + [$master getHeight] + $clear_y } {
+        incr freed [$box dx]
+        odb::dbInst_destroy $other
+        incr removed
+      }
     }
-    set box [$other getBBox]
-    if { [$box xMax] > $x - $clear_x && [$box xMin] < $x + [$master getWidth] + $clear_x
-         && [$box yMax] > $y - $clear_y && [$box yMin] < $y + [$master getHeight] + $clear_y } {
-      odb::dbInst_destroy $other
-      incr removed
+    if { $freed >= 2 * [$master getWidth] } {
+      break
     }
   }
 }
