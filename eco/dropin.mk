@@ -21,6 +21,21 @@ check-dropin:
 	@$(compare_dropin) $(DROPIN_ARGS) $(DROPIN_BASE) $(DROPIN_VIEWS) > $(DROPIN_DIR)/dropin.log 2>&1; \
 	  $(call dropin_verdict,$(DROPIN_DIR)/dropin.log)
 
+# a base grade's views against those of an earlier release of the grade,
+# built by make handoff from that release's own commit in RELEASE_VIEWS: the
+# abstract equal and every model port within 2 ps, or within a limit raised
+# in RELEASE_DROPIN_ARGS for a stated reason
+RELEASE_VIEWS ?=
+RELEASE_DROPIN_ARGS ?=
+
+.PHONY: check-release-dropin
+check-release-dropin:
+	@if [ -z "$(RELEASE_VIEWS)" ] || [ ! -f "$(RELEASE_VIEWS)/$(TOP).lef" ]; then \
+	  echo "RELEASE_VIEWS holds no views of an earlier release"; echo "compare_dropin: FAIL"; exit 1; fi
+	@mkdir -p $(DROPIN_DIR)
+	@$(compare_dropin) $(RELEASE_DROPIN_ARGS) $(RELEASE_VIEWS) $(DROPIN_VIEWS) > $(DROPIN_DIR)/release_dropin.log 2>&1; \
+	  $(call dropin_verdict,$(DROPIN_DIR)/release_dropin.log)
+
 # Each bad input is a copy of the level's own views with one fault, compared
 # with the views themselves, so that the fault is the only difference. The
 # copy with arcs 1.9 ps late must pass.
