@@ -866,6 +866,53 @@ scheduler flops is held within 30 ps for the chase path.
 ``ahb_hclk`` enters from the north and drives a small tree in the north part of
 the central gap.
 
+Hold repair
+-----------
+
+Hold is repaired by class of endpoint, with the kit's hold cells ``HB1xp67``
+and ``HB4xp67``, which the platform bars together with every other ``xp``
+cell. Only hold repair uses them. Synthesis, sizing and setup repair keep the
+platform's cell set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class of endpoint
+     - cells
+     - margin on global routes, 850 MHz / 1 GHz
+     - margin on extracted wires, 850 MHz / 1 GHz
+   * - SRAM input pins
+     - ``HB4xp67`` where the pin lacks more than 20 ps, else ``HB1xp67``
+     - 15 / 10 ps
+     - 9 / 5 ps
+   * - register inputs whose earliest path starts at an input port
+     - ``HB1xp67``, or ``BUFx2`` where the setup slack is under 60 ps
+     - 12 / 5 ps
+     - 7 / 7 ps
+   * - scan shift paths and the rest
+     - ``HB1xp67``, then the platform's buffers for what is left
+     - 3 / 4 ps
+     - 7 / 7 ps
+
+After the clock tree only ends that fail are mended. After global routing each
+class is repaired to its margin before setup repair, because setup repair also
+mends failing hold ends and would do so with ``BUFx2``. After detailed routing
+the ends under the routed margins get a cell each on the extracted wires, in
+up to two rounds, with fill cleared around the new cells and the touched nets
+routed again. One cell serves the failing pins of a net that lie within a
+10 um bin and stands at their centre. A cell placed by class is dont-touch,
+since later sizing took ``HB4xp67`` back to ``HB1xp67``.
+
+Each margin is the gap between the flow's own hold at FF and sign-off's on the
+same layout, over the ends within a few picoseconds of failing (``make
+hold-gap``). The global-route margins cover the 90th percentile of that gap
+on the release 1.1 layouts, and the routed margins its largest value on the
+first layouts with these steps (runs/layout_revision.rst).
+
+The ``tick_1us`` input buffer is moved to its pin after the clock tree and
+held there, because placement takes the buffer of a wide fanout input to its
+loads and leaves the long wire on the port net, outside the timing model.
+
 Power and stack
 ---------------
 
