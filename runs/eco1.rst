@@ -30,7 +30,9 @@ slot's held entry (``g_entry[i].data[95:81]``) give their QN outputs to three
 AND5 gates beside them and a reduction gate, AND3 where the select reads the
 bit true and NAND3 where it reads it inverted. A gate beside the select (AND2
 or OR2) then drives the select's pins. Fill and decap cells within twelve
-sites and one row of each new cell are removed, every start cell is locked,
+sites and one row of each new cell are removed (in the layout revision the
+window widens until it frees twice the cell's width, runs/layout_revision.rst),
+every start cell is locked,
 the new cells are legalized, the gaps are filled again, and the nets whose
 pins changed lose their wires and are routed again incrementally. The script
 stops if a changed path misses at either corner, and repairs nothing else.
