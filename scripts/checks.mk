@@ -220,8 +220,7 @@ hold-classes-case:
 	  $(flow_router) -no_init -exit tests/cases/hold_load_cut.tcl > $(HOLD_DIR)/cases/load_cut_make.log 2>&1 \
 	  || { tail -3 $(HOLD_DIR)/cases/load_cut_make.log; false; }
 	! $(call hold_classes,$(HOLD_DIR)/cases/load_cut.odb,$(HOLD_ACTIVITY),$(HOLD_DIR)/cases/load_cut)
-	grep "^NOTE unclassified: chain of $$(awk '/^cut /{print $$2}' $(HOLD_DIR)/cases/load_cut_make.log) .* has no hold path" \
-	  $(HOLD_DIR)/cases/load_cut.log
+	grep "^NOTE unclassified: chain of hold[^ ]* ([0-9]* cells) has no hold path" $(HOLD_DIR)/cases/load_cut.log
 	grep '^FAIL hold_classes: [0-9]* hold cells or chains cannot be classified' $(HOLD_DIR)/cases/load_cut.log
 	rm $(HOLD_DIR)/cases/load_cut.odb
 

@@ -159,12 +159,28 @@ proc run { } {
 
   # parasitics
   with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  # an output that drives nothing, as a spare cell's, needs no parasitics
+  set insts_by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts_by_name [plain [$inst getName]] $inst
+  }
   set bare {}
+  set unloaded 0
   foreach line [split $report "\n"] {
     if { [regexp {^ (\S+)$} $line -> pin] } {
-      lappend bare [plain $pin]
+      set pin [plain $pin]
+      set parts [split $pin /]
+      if { [llength $parts] == 2 && [dict exists $insts_by_name [lindex $parts 0]] } {
+        set iterm [[dict get $insts_by_name [lindex $parts 0]] findITerm [lindex $parts 1]]
+        if { $iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] < 2) } {
+          incr unloaded
+          continue
+        }
+      }
+      lappend bare $pin
     }
   }
+  puts "NOTE parasitics: $unloaded outputs that drive nothing left out"
   set signal_nets 0
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
@@ -173,8 +189,8 @@ proc run { } {
   }
   set parasitic_cover [expr { 1.0 - double([llength $bare]) / $signal_nets }]
   set bare_hold [lmap pin $bare { expr { [dict exists $cells [lindex [split $pin /] 0]] ? $pin : [continue] } }]
-  puts [format "NOTE parasitics: %d of %d nets without parasitics, %d of them driven by hold cells" \
-    [llength $bare] $signal_nets [llength $bare_hold]]
+  puts [format "NOTE parasitics: %d of %d nets without parasitics, %d of them driven by hold cells, first: %s" \
+    [llength $bare] $signal_nets [llength $bare_hold] [lrange $bare 0 5]]
   if { $parasitic_cover < $min_cover || [llength $bare_hold] > 0 } {
     stop [format "parasitics cover %.2f %% of the nets (at least %.2f %% and every hold cell net needed)" \
       [expr { 100 * $parasitic_cover }] [expr { 100 * $min_cover }]]
