@@ -160,12 +160,13 @@ $(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: 
 # continuous integration: flow/flow.mk names its targets and the layout for
 # the early sign-off run, which is else the synthesized netlist. The function
 # checks run at 850 MHz only, since both grades share the RTL and the testbench.
-# The released RTL runs the bench alone, and its coverage and mutants run on
-# the patched copy of ECO 1: with both copies' coverage CI took 21 min 29 s on
-# an idle machine.
+# The bench, coverage and mutants run on the patched copy of ECO 1 alone: the
+# released RTL and bench are locked, and with the released bench back a clean
+# clone's CI took 21 min 15 s (b3fe495, beside a sign-off run), and with its
+# coverage too 21 min 29 s on an idle machine.
 CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
-ci_checks_imola_cqs := lock,design,bench
+ci_checks_imola_cqs := lock,design
 ci_checks_imola_cqs_1ghz := lock,design
 ci_checks_imola_cqs_eco1 := design,bench,coverage,mutants
 
