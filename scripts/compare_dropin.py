@@ -658,6 +658,12 @@ def table_difference(first, second):
     return worst, same_grid
 
 
+# Models of two layouts are written on indices of their own, and a point
+# outside the other table is an extrapolation. With COMMON_RANGE only the
+# points inside both tables are compared.
+COMMON_RANGE = False
+
+
 def grid_difference(first, second, label):
     order = [second.variables.index(variable) for variable in first.variables]
     worst = (0.0, "")
@@ -665,10 +671,13 @@ def grid_difference(first, second, label):
         other = [0.0] * len(point)
         for index, value in enumerate(point):
             other[order[index]] = value
+        beyond = any(value < min(axis) - 1e-6 or value > max(axis) + 1e-6 for value, axis in zip(other, second.axes))
+        if beyond and COMMON_RANGE:
+            continue
         difference = abs(first.at(list(point)) - second.at(other))
         if difference > worst[0]:
             where = show_point(first.variables, point)
-            if any(value < min(axis) - 1e-6 or value > max(axis) + 1e-6 for value, axis in zip(other, second.axes)):
+            if beyond:
                 where += ", beyond the %s table" % label
             worst = (difference, where)
     return worst
@@ -911,6 +920,8 @@ def main():
     parser.add_argument("--raise", dest="raises", nargs=3, action="append", default=[],
                         metavar=("[MODEL:]PORTS", "PS", "REASON"),
                         help="raise the time limit of the ports matching a pattern, for a stated reason")
+    parser.add_argument("--common-range", action="store_true",
+                        help="compare tables only at points inside both, for models of two layouts")
     parser.add_argument("--only", metavar="VIEWS",
                         help="compare these alone, of abstract,%s" % ",".join(model for model, _ in MODELS))
     arguments = parser.parse_args()
@@ -925,6 +936,8 @@ def main():
     if arguments.limit > 2.0:
         parser.error("a limit over 2 ps is given with its reason, as --raise '*' PS REASON")
 
+    global COMMON_RANGE
+    COMMON_RANGE = arguments.common_range
     report = Report()
     limits = Limits(arguments.limit, arguments.capacitance_limit, arguments.raises)
     report.line("NOTE", "base %s, views %s, limits %g ps and %g fF%s" % (
