@@ -115,14 +115,17 @@ export HOLD_MACRO_MARGIN = 15
 export HOLD_PORT_MARGIN = 12
 
 # At 1 GHz the gap is 7.5 ps at SRAM inputs, 0.8 ps at port input registers
-# and 3.3 ps on scan paths. Its macro clock pins take BUFx6f leaf buffers:
-# with BUFx4 the macros of banks 2 and 3 were clocked 35.6 ps from the
-# scheduler flops (SS), where the plan allows 30.
+# and 3.3 ps on scan paths. Its macro clock pins take BUFx10 leaf buffers:
+# the bank macros were clocked 35.6 ps from the scheduler flops (SS) with
+# BUFx4, where the plan allows 30, and on the layout with spare cells 34.4 ps
+# with BUFx6f, 36.5 ps with BUFx8 and 33.9 ps with BUFx12f, against 22.9 ps
+# with BUFx10. The figure turns on how the tree groups its sinks, not on
+# drive alone, so it is no margin.
 ifeq ($(LEVEL),imola_cqs_1ghz)
 export HOLD_SLACK_MARGIN = 4
 export HOLD_MACRO_MARGIN = 10
 export HOLD_PORT_MARGIN = 5
-export CTS_MACRO_CELL = BUFx6f_ASAP7_75t_L
+export CTS_MACRO_CELL = BUFx10_ASAP7_75t_L
 endif
 
 # route
