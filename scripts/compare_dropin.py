@@ -788,7 +788,10 @@ class Limits:
         self.raises = []
         for pattern, value, reason in raises:
             model, _, ports = pattern.rpartition(":")
-            self.raises.append({"model": model, "ports": ports, "limit": float(value), "reason": reason, "used": 0})
+            time, _, capacitance = value.partition("/")
+            self.raises.append({"model": model, "ports": ports, "limit": float(time),
+                                "capacitance": float(capacitance) if capacitance else capacitance_limit,
+                                "reason": reason, "used": 0})
 
     def for_port(self, model, port):
         for entry in self.raises:
@@ -864,12 +867,13 @@ def compare_models(report, model, base_path, views_path, top, limits):
             worst_capacitance = (capacitance, name)
         raised = limits.for_port(model, name)
         time_limit = raised["limit"] if raised else limits.time_limit
+        capacitance_limit = raised["capacitance"] if raised else limits.capacitance_limit
         time_over = time > time_limit
-        capacitance_over = capacitance > limits.capacitance_limit
+        capacitance_over = capacitance > capacitance_limit
         figures = "%.2f ps%s" % (time, " over %g ps" % time_limit if time_over else "")
         if where:
             figures += " (%s)" % where
-        figures += ", %.4f fF%s" % (capacitance, " over %g fF" % limits.capacitance_limit if capacitance_over else "")
+        figures += ", %.4f fF%s" % (capacitance, " over %g fF" % capacitance_limit if capacitance_over else "")
         if capacitance_where:
             figures += " (%s)" % capacitance_where
         if result.regridded:
@@ -877,10 +881,10 @@ def compare_models(report, model, base_path, views_path, top, limits):
         if time_over or capacitance_over:
             totals["over"] += 1
             report.line("FAIL", "%s port %s %s" % (model, name, figures))
-        elif raised and time > limits.time_limit:
+        elif raised and (time > limits.time_limit or capacitance > limits.capacitance_limit):
             raised["used"] += 1
-            report.line("NOTE", "%s port %s %s, within the raised limit of %g ps: %s" % (
-                model, name, figures, raised["limit"], raised["reason"]))
+            report.line("NOTE", "%s port %s %s, within the raised limit of %g ps and %g fF: %s" % (
+                model, name, figures, raised["limit"], raised["capacitance"], raised["reason"]))
         else:
             report.line("FIGURE", "%s port %s %s" % (model, name, figures))
 
@@ -918,16 +922,18 @@ def main():
     parser.add_argument("--capacitance-limit", type=float, default=0.1, metavar="FF",
                         help="largest capacitance difference at a port (default 0.1 fF)")
     parser.add_argument("--raise", dest="raises", nargs=3, action="append", default=[],
-                        metavar=("[MODEL:]PORTS", "PS", "REASON"),
-                        help="raise the time limit of the ports matching a pattern, for a stated reason")
+                        metavar=("[MODEL:]PORTS", "PS[/FF]", "REASON"),
+                        help="raise the time limit, and the capacitance limit if given, of the ports "
+                             "matching a pattern, for a stated reason")
     parser.add_argument("--common-range", action="store_true",
                         help="compare tables only at points inside both, for models of two layouts")
     parser.add_argument("--only", metavar="VIEWS",
                         help="compare these alone, of abstract,%s" % ",".join(model for model, _ in MODELS))
     arguments = parser.parse_args()
     for pattern, value, reason in arguments.raises:
-        if not is_number(value) or not reason.strip():
-            parser.error("--raise needs a number of ps and a reason")
+        time, _, capacitance = value.partition("/")
+        if not is_number(time) or (capacitance and not is_number(capacitance)) or not reason.strip():
+            parser.error("--raise needs a number of ps, or ps/fF, and a reason")
     chosen = ["abstract"] + [model for model, _ in MODELS]
     if arguments.only:
         chosen = arguments.only.split(",")
