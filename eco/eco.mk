@@ -89,15 +89,16 @@ check-eco-floorplan: $(flow_results)/6_final.def
 eco-base-views:
 	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) handoff-views
 
-# The new wires pass beside the inverters that drive descriptor outputs, and
-# their coupling makes seven outputs of each grade later than the grade's
-# model by more than 2 ps (Integration notes, Drop-in check).
-dropin_ports_imola_cqs_eco1 := dsc_data[40] dsc_data[89] dsc_data[90] dsc_data[93] dsc_data[120] dsc_data[140] dsc_data[154]
-dropin_limit_imola_cqs_eco1 := 9
-dropin_ports_imola_cqs_1ghz_eco1 := dsc_data[70] dsc_data[72] dsc_data[93] dsc_data[97] dsc_data[157] dsc_data[163] dsc_data[171]
-dropin_limit_imola_cqs_1ghz_eco1 := 6.5
+# The new wires pass beside the cells that drive a few descriptor outputs
+# and core_rst_n's first gate, and their coupling moves these ports against
+# the grade's model by more than 2 ps or 0.1 fF (Integration notes, Drop-in
+# check), on the layouts of the revision.
+dropin_ports_imola_cqs_eco1 := core_rst_n dsc_data[19] dsc_data[119] dsc_data[127] dsc_data[135] dsc_data[155]
+dropin_limit_imola_cqs_eco1 := 6/1.4
+dropin_ports_imola_cqs_1ghz_eco1 := dsc_data[130] dsc_data[175] dsc_data[179]
+dropin_limit_imola_cqs_1ghz_eco1 := 8.5/0.2
 DROPIN_ARGS := $(foreach port,$(dropin_ports_$(LEVEL)),--raise '$(subst [,[[],$(port))' $(dropin_limit_$(LEVEL)) \
-    'clock to output later by coupling of the ECO wires to the output inverter net')
+    'clock to output or setup moved by coupling of the ECO wires')
 
 check-dropin: eco-base-views $(handoff_views)
 handoff-eco: handoff check-dropin check-dropin-case
