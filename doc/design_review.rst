@@ -8,7 +8,8 @@ power plans, and the design's own hazards) and reported only faults they could
 show with a failing case. Cases 24 to 27 come from a second review of the revised
 plan, cases 28 to 32 from a review of the 1 GHz grade against its budgets, and
 cases 33 to 36 from a review of functional ECO 1 at limits, errors and mode
-changes.
+changes, and cases 37 to 41 from a review of the layout revision (hold
+recovery and spare cells) against the budgets.
 
 Each fix is part of the Specification. Tests are named by testbench run and case
 (``run/case``). Where a run is named without a case, its figure or the reference
@@ -328,3 +329,58 @@ model's check of its descriptors covers the finding.
      - The two patches ``eco/rtl.patch`` and ``eco/bench.patch``; the
        patched bench fails on the released RTL (``make eco-bench-case``, in
        CI)
+   * - 37
+     - Removing one hold cell at an SRAM pin needs the macro clock about 60 ps
+       (850 MHz) or 76 ps (1 GHz) earlier at SS, and the bank macros, which
+       hold 944 of the 1,220 SRAM input pins, must stay within 30 ps of the
+       scheduler flops.
+     - serious
+     - The bank macros keep their place in the tree. An earlier clock at the
+       two response buffers was not tried, and the targets do not count on
+       it.
+     - The clock check, bank macros to scheduler flops: 25.6 ps at 850 MHz and 22.9 ps at 1 GHz (SS) in the
+       ``--record`` runs of 47224ef (runs/layout_revision.rst)
+   * - 38
+     - Hold repair that picks the cell with the best delay per area takes
+       ``HB4xp67`` everywhere, and a one-buffer fix then costs 140% of its
+       area, so half the hold-cell area does not follow.
+     - serious
+     - Hold repair picks its cell by class of endpoint, in passes with the
+       usable cells changed between them (Specification, section Hold repair),
+       and the area target is 60% of release 1.1's hold-cell area.
+     - The hold-cell class tables of release 1.1 and of the revision:
+       4,057 to 1,722 cells and 330.5 to 103.3 um\ :sup:`2` at 850 MHz, 5,740
+       to 1,568 cells and 470.2 to 94.2 um\ :sup:`2` at 1 GHz, one ``HB4xp67`` in
+       all (runs/layout_revision.rst)
+   * - 39
+     - An ``HB4xp67`` in place of one ``BUFx2`` behind the stream ports costs
+       58 to 79 ps at SS, where the 1 GHz stream inputs have about 39 ps of
+       setup.
+     - serious
+     - Port input registers take ``HB1xp67``, or ``BUFx2`` where the setup
+       slack is under 60 ps, and never ``HB4xp67``.
+     - The 1 GHz path classes of the sign-off runs (``make path-classes``):
+       the stream inputs at +47.0 ps at SS in the ``--record`` run of 49735e5,
+       with no ``HB4xp67`` on a port path (runs/layout_revision.rst)
+   * - 40
+     - At 1% of the logic cells the farthest point of the standard-cell area
+       is 18 um from a spare group, so the count and the 15 um reach cannot
+       both hold.
+     - minor
+     - The group count follows the reach: a group in each cell of an 11 x 8
+       grid that holds row space, 68 groups and 748 cells (2.0%), and every
+       size figure gives the spare count beside it.
+     - The floorplan check of the spare groups in CI (``make
+       check-floorplan``, and ``check-floorplan-case`` with a group removed
+       and an input left open): 68 groups, reach 12.40 um over the rows
+   * - 41
+     - Read literally, an unchanged frozen table would compare the ECO layouts
+       with release 1.1's databases and see thousands of cells added and
+       removed.
+     - minor
+     - ``[frozen] start`` names the grade's routed database at its build path,
+       which ``make`` now builds from the revision, and the databases of
+       releases 1.1 and 1.2 are rebuilt from their own commits.
+     - The frozen check of both ECO levels on the revision: 6 of 6 items, 0 cells moved or removed, 20 added, 136 and 92 nets
+       rerouted, in the
+       ``--record`` runs of 47224ef (runs/eco1.rst)

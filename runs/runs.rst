@@ -291,6 +291,66 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - as the record runs
      - release.rst
+   * - revision attempt 1, class margins on global routes, both grades, sign-off timing group
+     - d26b98f (working copy)
+     - sign-off timing, hold fails
+     - n/a
+     - 0
+     - -2.5, -2.5 (sign-off; 2 and 14 ends)
+     - not read
+     - not run
+     - 1,194 and 1,415 hold cells
+     - layout_revision.rst
+   * - revision attempt 2, spare cells, routed hold pass to 3 ps
+     - 413af68
+     - sign-off timing, hold fails at 850 MHz
+     - +77.2, +36.3 (sign-off)
+     - 0
+     - -0.8, +1.1 (sign-off)
+     - not read
+     - 0 (router)
+     - 1,547 and 1,261 hold cells
+     - layout_revision.rst
+   * - revision attempt 3, routed margins from the measured gap
+     - c6afd75
+     - sign-off timing PASS at both grades
+     - +77.2, +36.3 (sign-off)
+     - 0
+     - +1.7, +2.3 (sign-off)
+     - not read
+     - 0 (router)
+     - 1,722 and 1,507 hold cells
+     - layout_revision.rst
+   * - revision, whole sign-off with --record, 850 MHz and its ECO
+     - 47224ef
+     - sign-off PASS (28 and 29 checks), every own check passing
+     - +77.2 (sign-off)
+     - 0
+     - +1.7, +2.0 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 5,991 (sign-off cell area)
+     - layout_revision.rst
+   * - revision at 1 GHz, own clock check fails (bank macros to scheduler 34.4 ps); trials of macro leaf cells
+     - 47224ef, trials on 49735e5's parent
+     - sign-off PASS, clock check FAIL; BUFx10 trial 22.9 ps
+     - +36.3 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - not read
+     - 0 (router)
+     - n/a
+     - layout_revision.rst
+   * - revision, whole sign-off with --record, 1 GHz and its ECO
+     - 49735e5
+     - sign-off PASS (28 and 29 checks), every own check passing
+     - +36.1 (sign-off)
+     - 0
+     - +4.1, +4.1 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 5,972 (sign-off cell area)
+     - layout_revision.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
