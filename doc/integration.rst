@@ -534,36 +534,99 @@ only difference. The check must fail on 18 of them with the line that
 ECO 1 against its grades
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both ECO levels pass the drop-in check with the differences below stated.
-Each abstract equals its grade's abstract in size, in all 552 signal pins, in
-the 38 ``VDD`` and 37 ``VSS`` straps and in the 238 obstruction rectangles.
-Every port of every model is within 2 ps and 0.1 fF of the grade's model,
-except seven descriptor data outputs at each grade, whose clock-to-output arcs
-are later by up to the figures given. The new wires of the ECO run past the
-inverters that drive these outputs, and the coupling adds to their load. For
-``dsc_data[93]`` at 850 MHz the inverter's output net goes from 4.2 to 4.9 fF
-and the inverter from 70.9 to 77.2 ps at SS, 8.8 ps at the port in all. The
-other outputs were not traced one by one. The descriptor budget of 420 ps is
-met at both ECO levels by sign-off, whose timing takes the same wires.
+Both ECO levels pass the drop-in check with the differences below stated, on
+the layouts of the revision (release 1.3). Each abstract equals its grade's
+abstract in size, in all 552 signal pins, in the 38 ``VDD`` and 37 ``VSS``
+straps and in the 238 obstruction rectangles. Every port of every model is
+within 2 ps and 0.1 fF of the grade's model, except the ports in the table.
+The new wires of the ECO run beside the cells that drive them, and the
+coupling adds to their load. They were not traced one by one. The budgets of
+these ports are met at both ECO levels by sign-off, whose timing takes the
+same wires.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - outputs later than the grade's model by more than 2 ps
-     - worst, SS / TT / FF
+     - ports beyond 2 ps or 0.1 fF against the grade's model
+     - worst, SS
      - limit raised to
    * - ``imola_cqs_eco1``
-     - ``dsc_data`` bits 40, 89, 90, 93, 120, 140, 154
-     - 8.6 / 5.4 / 3.9 ps (bit 93)
-     - 9 ps
+     - ``core_rst_n`` (setup), ``dsc_data`` bits 19, 119, 127, 135, 155
+     - 5.5 ps (``dsc_data[19]``, ``core_rst_n``), 1.31 fF (``dsc_data[119]``)
+     - 6 ps, 1.4 fF
    * - ``imola_cqs_1ghz_eco1``
-     - ``dsc_data`` bits 70, 72, 93, 97, 157, 163, 171
-     - 6.1 / 4.0 / 2.7 ps (bit 93)
-     - 6.5 ps
+     - ``dsc_data`` bits 130, 175, 179
+     - 7.9 ps (``dsc_data[179]``), 0.17 fF (``dsc_data[175]``)
+     - 8.5 ps, 0.2 fF
 
-A chip that was timed with a grade's release 1.1 models takes the ECO level's
-models, or keeps the margin above on these outputs.
+On the layouts of release 1.2 the ports were seven descriptor outputs at each
+grade, up to 8.6 ps (runs/eco1.rst). A chip that was timed with a grade's
+models takes the ECO level's models, or keeps the margin above on these ports.
+
+Layout revision against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lays both grades out again, with the same outline, pins, grid and
+supply straps. ``make check-release-dropin`` compares each grade's views with
+release 1.1's views of the grade, built by ``make handoff`` from commit
+9a63281. The abstracts are equal in size, in all 552 signal pins, in the
+supply straps and in the 238 obstruction rectangles, so the chip floorplan
+takes the revision unchanged.
+
+The timing models are not. On the points that both tables cover, 550 (850 MHz) and 548 (1 GHz) of the
+552 ports move by more than 2 ps, for these reasons:
+
+- The clock tree was built again on the new placement. The insertion delay at
+  SS is 297.5 ps at 850 MHz (286.1 before) and 297.9 ps at 1 GHz (306.5), so
+  every register-timed arc of every port moves with it.
+- Hold cells on port paths changed. Port input registers now take ``HB1xp67``
+  where chains of ``BUFx2`` stood, so the hold checks of the stream and AHB
+  inputs move by tens of picoseconds (up to 36 ps at ``ahb_haddr``).
+- Setup repair sized the output drivers differently (``dsc_data[183]`` is
+  driven by a ``BUFx6f`` where a ``BUFx2`` stood), so the output transition
+  and delay tables at large loads move by up to several hundred picoseconds,
+  and so do the outputs' ``max_capacitance``.
+- The ``tick_1us`` buffer now stands at its pin (below).
+
+.. list-table:: Ports beyond 2 ps against release 1.1's SS model, by interface
+   :header-rows: 1
+
+   * - interface
+     - ports, 850 MHz / 1 GHz
+     - largest, 850 MHz / 1 GHz (ps)
+   * - completions (``cpl_*``)
+     - 162 / 162
+     - 392.5 (``cpl_ready``, from ``core_rst_n`` at 92 fF) / 139.2
+   * - SQ-head updates (``sqh_*``)
+     - 34 / 34
+     - 88.2 / 114.6
+   * - credits (``crd_*``)
+     - 34 / 34
+     - 154.6 / 129.1
+   * - descriptors (``dsc_*``)
+     - 194 / 194
+     - 323.8 / 292.8
+   * - AHB-Lite (``ahb_*``)
+     - 91 / 88
+     - 157.8 (``ahb_hresp``) / 80.2 (``ahb_hresetn``)
+   * - ``core_clk``, ``core_rst_n``, ``tick_1us``
+     - 3 / 3
+     - 45.2 (``core_rst_n``) / 36.2 (``tick_1us``)
+   * - scan (``scan_*``)
+     - 32 / 33
+     - 283.7 / 169.4 (``scan_out``)
+
+A chip timed with release 1.1's models takes the models of release 1.3. The
+new models are compared with the flat block in the two-copy top as before
+(section Models against the flat block), and the chip's budgets are those of
+section Port budgets at both releases.
+
+With its buffer at the pin, the ``tick_1us`` model now reads the block's own
+hold within 0.4 ps at SS at 850 MHz (model 50.1 ps, flat 50.5 ps, the model
+the pessimistic side), and at 1 GHz within 0.5 ps (64.2 against 64.7 ps),
+where release 1.1's model read up to 7 ps more hold slack than the block
+(table above).
 
 Hand-off views
 --------------
