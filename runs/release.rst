@@ -491,6 +491,53 @@ handoff-grades``, unchanged since the views after release 1.1), further DRC
 draws beyond those in runs/eco1.rst, and a chip-level layout with the ECO
 views. Later commits change records and documents only.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 967952b. It lays both grades out again with hold repair
+by class of endpoint on the kit's hold cells, 68 groups of spare cells and the
+``tick_1us`` buffer at its pin, and makes the ECO 1 levels again on the new
+databases (runs/layout_revision.rst). On a fresh clone of it, placed where the
+lock is found, with an empty ``HOME`` and an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt both grades from synthesis, edited both
+routed databases for ECO 1, signed off all four levels with the release bars
+and ran every project check on each layout (75 min 47 s, with DRC draws
+beside it). ``make handoff-grades`` (17 min 41 s) and ``make handoff-ecos``
+followed in the same clone.
+
+::
+
+    SIGNOFF PASS imola_cqs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed   (each level)
+    check_floorplan place: 53 checks, 0 failed   (each ECO level)
+    compare_abstracts: PASS   (the two grades)
+
+The lock and the record were compared at every level. The final DEFs are
+those of the record runs: a03f52f5... and 1e03ee4d... for the grades and
+03a2476e... and 9f993d67... for the ECO levels. Every own check passed on each
+layout. ``make handoff-grades`` wrote both grades' views, timed each model
+against the flat block in the two-copy top (every comparison within its bound),
+read them against sign-off's timing of the same DEF (``check_views`` SS and FF
+PASS), passed the openings check and its bad input, and found the two
+abstracts alike (554 pins, 75 M7 supply shapes). ``make handoff-ecos``
+(18 min 15 s) then wrote each ECO level's views, checked them in the same way,
+and found each ECO level a drop-in for its grade with the ports of the
+Integration notes (section ECO 1 against its grades) stated, and
+``check-dropin-case`` caught its 18 bad copies at each level.
+
+The views of release 1.1, which ``make check-release-dropin`` reads, were
+built by ``make handoff`` on a clone of 9a63281 on this machine, which rebuilt
+release 1.1's DEFs. Both grades' abstracts equal them, and the models differ
+as the Integration notes state (section Layout revision against release 1.1).
+That comparison was run in the working checkout, not in the release clone.
+
+Not run for release 1.3: a chip-level layout with the revised views, and DRC
+draws beyond those in runs/layout_revision.rst. Later commits change records
+and documents only.
+
 RTL freeze
 ----------
 
