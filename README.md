@@ -89,7 +89,9 @@ The RTL in `rtl/` is frozen at fc880aa, and ECO 1 is `eco/rtl.patch`
 - The 1 GHz bank-to-scheduler skew moved from 34.4 to 22.9 ps with the macro
   leaf cell alone, so it is no margin.
 - DRC beyond sign-off's 71 windows: 12 draws a grade reached 216 and 214 of
-  352 windows with no judged marker, and the rest were not drawn.
+  352 windows with no judged marker, and the rest were not drawn. Of the
+  windows with changed shapes of the ECO layouts, 13 of 37 (850 MHz) and 4
+  of 17 (1 GHz) were reached by no draw (runs/layout_revision.rst).
 - Setup at the SRAM pins, power and static drop rest on the SRAMs'
   typical-only views, and LVS traces the GDS to the cells' pins, since the
   kit has no LVS deck. No chip layout used the revised views.
