@@ -4,19 +4,30 @@ SHELL := /bin/bash
 comma := ,
 
 # sign-off level: the 850 MHz grade or the 1 GHz grade of the same design,
-# or functional ECO 1 on either grade's routed database, each built in a
+# functional ECO 1 on either grade's routed database, or functional ECO 2 as
+# a metal-only change on either grade's ECO 1 database, each built in a
 # folder of its own
 LEVELS := imola_cqs imola_cqs_1ghz
-ECO_LEVELS := imola_cqs_eco1 imola_cqs_1ghz_eco1
+ECO1_LEVELS := imola_cqs_eco1 imola_cqs_1ghz_eco1
+ECO2_LEVELS := imola_cqs_eco2 imola_cqs_1ghz_eco2
+ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS)
 LEVEL ?= imola_cqs
 ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
 $(error LEVEL is $(LEVEL), one of $(LEVELS) $(ECO_LEVELS) expected)
 endif
 
-# grade of each level
+# grade of each level, and the level whose routed database an ECO starts from
 grade_of_imola_cqs_eco1 := imola_cqs
 grade_of_imola_cqs_1ghz_eco1 := imola_cqs_1ghz
+grade_of_imola_cqs_eco2 := imola_cqs
+grade_of_imola_cqs_1ghz_eco2 := imola_cqs_1ghz
+start_of_imola_cqs_eco1 := imola_cqs
+start_of_imola_cqs_1ghz_eco1 := imola_cqs_1ghz
+start_of_imola_cqs_eco2 := imola_cqs_eco1
+start_of_imola_cqs_1ghz_eco2 := imola_cqs_1ghz_eco1
 ECO_GRADE := $(grade_of_$(LEVEL))
+ECO_START_LEVEL := $(start_of_$(LEVEL))
+ECO2 := $(filter $(LEVEL),$(ECO2_LEVELS))
 GRADE := $(or $(ECO_GRADE),$(LEVEL))
 
 # core_clk period of each grade in ps, as its limits give it
@@ -36,13 +47,15 @@ BENCH_FILES := $(call read_design,["bench"]["files"])
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # an ECO level builds the released RTL and testbench with the ECO's patches
-# applied, in a copy of its own, and runs the ECO's added bench runs too
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+# applied, in a copy of its own, and runs the ECO's added bench runs too.
+# ECO 2 applies its patches after those of ECO 1.
+ECO_PATCHES := eco/rtl.patch eco/bench.patch $(if $(ECO2),eco/rtl2.patch eco/bench2.patch)
+ECO_BENCH_RUNS := eco/bench_runs.txt $(if $(ECO2),eco/bench_runs2.txt)
 ECO_SRC := build/$(LEVEL)/src
 ifneq ($(ECO_GRADE),)
 RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-BENCH_RUNS += $(shell sed -e '/^\s*$$/d' -e 's/ /,/g' eco/bench_runs.txt)
+BENCH_RUNS += $(shell sed -e '/^\s*$$/d' -e 's/ /,/g' $(ECO_BENCH_RUNS))
 endif
 CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 RESET_PORTS := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(reset["port"] for reset in [design["reset"]] + (design.get("more_resets") or [])))')
@@ -146,7 +159,7 @@ build/imola_cqs_1ghz/design.json: design.json Makefile
 	  design["clocks"][0].update(period_ns=$(PERIOD_NS), target_ns=$(PERIOD_NS)); \
 	  json.dump(design, sys.stdout, indent=2); print()' > $@
 
-$(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: design.json eco/bench_runs.txt Makefile
+$(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: design.json $(ECO_BENCH_RUNS) Makefile
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["clocks"][0].update(period_ns=$(PERIOD_NS), target_ns=$(PERIOD_NS)); \
@@ -154,27 +167,27 @@ $(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: 
 	  design["files"] = [source(name) for name in design["files"]]; \
 	  design["bench"]["files"] = [source(name) for name in design["bench"]["files"]]; \
 	  design["model"] = source(design["model"]); \
-	  design["bench"]["plusargs"] += [line.strip() for line in open("eco/bench_runs.txt") if line.strip()]; \
+	  design["bench"]["plusargs"] += [line.strip() for name in "$(ECO_BENCH_RUNS)".split() for line in open(name) if line.strip()]; \
 	  json.dump(design, sys.stdout, indent=2); print()' > $@
 
 # continuous integration: flow/flow.mk names its targets and the layout for
 # the early sign-off run, which is else the synthesized netlist. The function
 # checks run at 850 MHz only, since both grades share the RTL and the testbench.
-# The bench, coverage and mutants run on the patched copy of ECO 1 alone: the
-# released RTL and bench are locked, and with the released bench back a clean
-# clone's CI took 21 min 15 s (b3fe495, beside a sign-off run), and with its
-# coverage too 21 min 29 s on an idle machine.
+# The bench, coverage and mutants run on the patched copy of ECO 2 alone, the
+# block's latest function: the released RTL and bench are locked, ECO 1's copy
+# runs them in make signoff, and with the released bench back a clean clone's
+# CI took 21 min 15 s (b3fe495, beside a sign-off run).
 CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
 ci_checks_imola_cqs := lock,design
 ci_checks_imola_cqs_1ghz := lock,design
-ci_checks_imola_cqs_eco1 := design,bench,coverage,mutants
+ci_checks_imola_cqs_eco2 := design,bench,coverage,mutants
 
 .PHONY: ci ci-level
 ci:
 	$(MAKE) --no-print-directory LEVEL=imola_cqs ci-level
 	$(MAKE) --no-print-directory LEVEL=imola_cqs_1ghz ci-level
-	$(MAKE) --no-print-directory LEVEL=imola_cqs_eco1 ci-level
+	$(MAKE) --no-print-directory LEVEL=imola_cqs_eco2 ci-level
 
 ci-level: $$(CI_FLOW_TARGETS) equiv $$(EARLY_LAYOUT) $(LEVEL_DESIGN)
 	signoff run signoff/$(LEVEL).toml --only $(ci_checks_$(LEVEL)) -j 8 --out $(BUILD)/signoff/ci

@@ -46,14 +46,16 @@ eco-bench-case: $(ECO_SRC)/patched
 	@grep -m1 '^ERROR' $(BUILD)/cases/error_status.log
 	@grep '^CASE .* FAIL' $(BUILD)/cases/error_status.log
 
-# the grade's routed database, built by its own level
-ECO_START := $(CURDIR)/build/$(ECO_GRADE)/flow/results/asap7/imola_cqs/base
+# the routed database that the ECO starts from, built by its own level
+ECO_START := $(CURDIR)/build/$(ECO_START_LEVEL)/flow/results/asap7/imola_cqs/base
 ECO_SETTINGS := $(CURDIR)/build/$(ECO_GRADE)/flow/objects/asap7/imola_cqs/base/vars.tcl
 
 .PHONY: eco-start
 eco-start:
-	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) final $(ECO_SETTINGS)
+	$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) final
+	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) $(ECO_SETTINGS)
 
+ifeq ($(ECO2),)
 ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_START)/6_1_fill.sdc $(ECO_START)/6_final.sdc $(ECO_SETTINGS) \
     eco/eco1.tcl $(ROUTE_TOOL_TCL)
 
@@ -69,6 +71,8 @@ $(flow_results)/6_1_fill.odb: $(flow_objects)/eco.sha256
 	  $(flow_router) -no_init -threads $(FLOW_THREADS) -exit eco/eco1.tcl > $(FLOW_BUILD)/logs/eco1.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/eco1.log; exit 1; }
 	grep -E '^eco1:' $(FLOW_BUILD)/eco1.rpt
+
+endif
 
 $(flow_results)/6_1_fill.sdc: $(flow_results)/6_1_fill.odb
 	cp $(ECO_START)/6_1_fill.sdc $@
@@ -87,7 +91,9 @@ check-eco-floorplan: $(flow_results)/6_final.def
 # shown to be a drop-in for the grade's views
 .PHONY: eco-base-views handoff-eco
 eco-base-views:
-	$(MAKE) --no-print-directory LEVEL=$(ECO_GRADE) handoff-views
+	$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) handoff-views
+
+DROPIN_BASE := build/$(ECO_START_LEVEL)/handoff
 
 # The new wires pass beside the cells that drive a few descriptor outputs
 # and core_rst_n's first gate, and their coupling moves these ports against
@@ -109,3 +115,5 @@ CI_FLOW_TARGETS := eco-patches eco-patches-case eco-bench-case
 EARLY_LAYOUT := $(SYNTH_NETLIST)
 
 endif
+
+-include eco/eco2.mk

@@ -1,0 +1,46 @@
+include = ["signoff/imola_cqs.limits.toml", "signoff/implementation.toml", "signoff/power_sources.toml"]
+design = "build/imola_cqs_eco2/design.json"
+
+[files]
+synth = "build/imola_cqs_eco2/synth/imola_cqs.v"
+def = "build/imola_cqs_eco2/flow/results/asap7/imola_cqs/base/6_final.def"
+gds = "build/imola_cqs_eco2/flow/results/asap7/imola_cqs/base/6_final.gds"
+
+# functional ECO 2 as a metal-only change on the ECO 1 database of the
+# 850 MHz grade
+[frozen]
+start = "build/imola_cqs_eco1/flow/results/asap7/imola_cqs/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a respin of the grade may change only the masks of V1 to V3 and M2 to M4, so every cell, fill included, keeps its master and place and the cell layer M1, V4 and every layer above it keep their shapes; the change is built from the spare cells and tie nets placed in the base layers"
+
+# the core period of the grade, in ps, for constraints/imola_cqs.sdc
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/imola_cqs.sdc"]
+vars = { CORE_PERIOD = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the ECO's own bounds
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
