@@ -208,7 +208,7 @@ signoff:
 signoff-level: final bench $(SYNTH_NETLIST) $(LEVEL_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory -k own-checks $(if $(ECO_GRADE),check-eco-floorplan) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks $(if $(ECO_GRADE),check-eco-floorplan) $(if $(ECO2),check-eco2-spares-case) || status=1; \
 	  exit $$status
 
 # worst setup slack by path class at SS, from the sign-off runs of both levels

@@ -590,6 +590,33 @@ proc run_checks { } {
   verdict "spare reach" [format "%.2f um" [um $farthest]] "at most $::env(SPARE_MAX_DISTANCE) um" \
     [expr { [um $farthest] <= $::env(SPARE_MAX_DISTANCE) }]
 
+  # spare cells that an ECO used, from its report, are held to their use
+  set used {}
+  if { [info exists ::env(CHECK_SPARE_USED)] } {
+    set channel [open $::env(CHECK_SPARE_USED)]
+    set used [split [string trim [read $channel]] "\n"]
+    close $channel
+    set unloaded 0
+    foreach name $used {
+      set inst [$block findInst $name]
+      set loaded 0
+      if { $inst != "NULL" && [string match spare_* $name] } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { [$iterm isOutputSignal] && $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+            set loaded 1
+          }
+        }
+      }
+      if { !$loaded } {
+        incr unloaded
+        puts "     $name is listed as used but drives nothing"
+      }
+    }
+    verdict "spare cells used by the ECO" "[llength $used], $unloaded not driving" "every one listed drives a load" \
+      [expr { [llength $used] > 0 && $unloaded == 0 }]
+  }
+
   set open_inputs 0
   set loaded_outputs 0
   set loose 0
@@ -597,6 +624,9 @@ proc run_checks { } {
     set master [$inst getMaster]
     if { [$inst getPlacementStatus] ni {FIRM LOCKED} || ![string match *_R [$master getName]] || ![$inst isDoNotTouch] } {
       incr loose
+    }
+    if { [$inst getName] in $used } {
+      continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -624,8 +654,9 @@ proc run_checks { } {
       }
     }
   }
-  verdict "spare inputs tied" "$open_inputs open" "all on tie-low" [expr { $open_inputs == 0 && [llength $spares] > 0 }]
-  verdict "spare outputs open" "$loaded_outputs loaded" "none loaded" [expr { $loaded_outputs == 0 }]
+  verdict "spare inputs tied" "$open_inputs open" "all on tie-low, [llength $used] used aside" \
+    [expr { $open_inputs == 0 && [llength $spares] > 0 }]
+  verdict "spare outputs open" "$loaded_outputs loaded" "none loaded, [llength $used] used aside" [expr { $loaded_outputs == 0 }]
   verdict "spares fixed, RVT, dont-touch" "[expr { [llength $spares] - $loose }] of [llength $spares]" "all" \
     [expr { $loose == 0 }]
 
