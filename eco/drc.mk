@@ -1,7 +1,7 @@
 # DRC windows with changed shapes of an ECO layout
 ifneq ($(ECO_GRADE),)
 
-ECO_BASE_RESULTS = $(CURDIR)/build/$(ECO_GRADE)/flow/results/asap7/$(TOP)/base
+ECO_BASE_RESULTS = $(CURDIR)/build/$(ECO_START_LEVEL)/flow/results/asap7/$(TOP)/base
 ECO_BASE_GDS ?= $(ECO_BASE_RESULTS)/6_final.gds
 ECO_BASE_DEF ?= $(ECO_BASE_RESULTS)/6_final.def
 ECO_GDS ?= $(CHECK_RESULTS)/6_final.gds

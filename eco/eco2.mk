@@ -38,8 +38,11 @@ $(ECO2_DIR)/edited.v: $(ECO2_DIR)/edited.def eco/eco2_db.tcl
 	  || { tail -3 $(ECO2_DIR)/edited_netlist.log; exit 1; }
 
 .PHONY: eco2-equiv-edited
-eco2-equiv-edited: $(ECO2_DIR)/edited.v
+eco2-equiv-edited: $(BUILD)/equiv_edited/proved
+
+$(BUILD)/equiv_edited/proved: $(ECO2_DIR)/edited.v
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) equiv EQ_NETLIST=$< EQ_DIR=$(BUILD)/equiv_edited
+	touch $@
 
 # The changed connections are routed on M2 to M4 with every other shape
 # held. An attempt whose new wires leave a violation is followed by one that
@@ -47,19 +50,24 @@ eco2-equiv-edited: $(ECO2_DIR)/edited.v
 # away from it, three attempts at most.
 ECO2_ATTEMPTS ?= 3
 
-$(ECO2_DIR)/routed.def: $(ECO2_DIR)/edited.def eco2-equiv-edited
+$(ECO2_DIR)/routed.def: $(ECO2_DIR)/edited.def $(BUILD)/equiv_edited/proved
 	rm -rf $(ECO2_DIR)/attempt_*
 	avoid=""; for attempt in $$(seq 1 $(ECO2_ATTEMPTS)); do \
 	  dir=$(ECO2_DIR)/attempt_$$attempt; mkdir -p $$dir; \
 	  python3 eco/eco2_def.py edit --plan $(ECO2_DIR)/plan.json --def $(ECO_START)/6_final.def --lef $(ECO2_LEFS) \
 	    --edited $$dir/edited.def --routing $$dir/routing.def --summary $$dir/summary.json $${avoid:+--avoid $$avoid} \
 	    > $$dir/edit.log 2>&1 || { tail -3 $$dir/edit.log; exit 1; }; \
-	  ECO_SETTINGS=$(ECO_SETTINGS) ECO_ROUTING_DEF=$$dir/routing.def ECO_ROUTED_DEF=$$dir/routed.def \
-	    ECO_THREADS=$(FLOW_THREADS) $(flow_router) -no_init -threads $(FLOW_THREADS) -exit eco/eco2_route.tcl \
-	    > $$dir/route.log 2>&1 || { tail -5 $$dir/route.log; exit 1; }; \
-	  python3 eco/eco2_def.py check --routed $$dir/routed.def --drc $$dir/routed.def.drc.rpt \
-	    --summary $$dir/summary.json --edited $$dir/edited.def --lef $(ECO2_LEFS) > $$dir/check.log 2>&1; \
-	  status=$$?; echo "attempt $$attempt: $$(tail -2 $$dir/check.log | head -1)"; \
+	  if ECO_SETTINGS=$(ECO_SETTINGS) ECO_ROUTING_DEF=$$dir/routing.def ECO_ROUTED_DEF=$$dir/routed.def \
+	      ECO_THREADS=$(FLOW_THREADS) $(flow_router) -no_init -threads $(FLOW_THREADS) -exit eco/eco2_route.tcl \
+	      > $$dir/route.log 2>&1; then \
+	    python3 eco/eco2_def.py check --routed $$dir/routed.def --drc $$dir/routed.def.drc.rpt \
+	      --summary $$dir/summary.json --edited $$dir/edited.def --lef $(ECO2_LEFS) > $$dir/check.log 2>&1; \
+	    status=$$?; \
+	  else \
+	    python3 eco/eco2_def.py access --routing $$dir/routing.def --log $$dir/route.log > $$dir/check.log 2>&1; \
+	    status=1; \
+	  fi; \
+	  echo "attempt $$attempt: $$(tail -2 $$dir/check.log | head -1)"; \
 	  if [ $$status -eq 0 ]; then \
 	    cp $$dir/edited.def $(ECO2_DIR)/routed_edited.def; cp $$dir/summary.json $(ECO2_DIR)/routed_summary.json; \
 	    cp $$dir/routed.def $@; exit 0; \
@@ -84,6 +92,27 @@ $(flow_results)/6_1_fill.odb: $(ECO2_DIR)/final.def
 	ECO_SETTINGS=$(ECO_SETTINGS) ECO_DEF=$< ECO_DB=$@ ECO_DONT_TOUCH=$(ECO2_DIR)/dont_touch.txt \
 	  $(flow_router) -no_init -exit eco/eco2_db.tcl > $(ECO2_DIR)/database.log 2>&1 \
 	  || { tail -3 $(ECO2_DIR)/database.log; exit 1; }
+
+# Nets whose vias onto cell pins the ECO added or removed. Each such via
+# has its M1 plate inside the pin, so the M1 mask stays as it was, but the
+# frozen check counts it on M1, so these nets are listed under its except.
+.PHONY: eco2-pin-vias
+eco2-pin-vias:
+	@sed -n 's/^eco2_def: net \(.*\): pin via \(new\|removed\) at .*/\1/p' $$(ls -d $(ECO2_DIR)/attempt_* | tail -1)/edit.log \
+	  $(ECO2_DIR)/splice.log | sed 's/\\//g' | sort -u | awk '{ printf "\"%s\", ", $$0 } END { print "" }'
+
+# picture of the changed area, with the spare cells used and the changed
+# nets marked
+.PHONY: eco2-image
+eco2-image: $(flow_results)/6_final.def $(ECO2_DIR)/used_spares.txt $(flow_objects)/vars.tcl eco/eco2_picture.tcl
+	python3 -c 'import json, sys; print("\n".join(name.replace("\\", "") for name in json.load(open(sys.argv[1]))["changed_nets"]))' \
+	  $(ECO2_DIR)/routed_summary.json > $(ECO2_DIR)/changed_nets.txt
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(ECO2_DIR)/changed_area.png FLOW_IMAGE_WIDTH=1600 \
+	  FLOW_SETTINGS=$(flow_objects)/vars.tcl ECO_USED_SPARES=$(ECO2_DIR)/used_spares.txt ECO_CHANGED_NETS=$(ECO2_DIR)/changed_nets.txt \
+	  ECO_AREA="$$(python3 -c 'import json, sys; print(" ".join(str(value / 1000) for value in json.load(open(sys.argv[1]))["window"]))' \
+	    $(ECO2_DIR)/routed_summary.json)" \
+	  $(flow_viewer) -gui -no_init -exit eco/eco2_picture.tcl
+	convert $(ECO2_DIR)/changed_area.png -resize 900x -colors 64 PNG8:runs/eco2_changed_area.png
 
 # the spare cells that the ECO used, for the floorplan check
 $(ECO2_DIR)/used_spares.txt: $(ECO2_DIR)/plan.json
