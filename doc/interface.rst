@@ -98,7 +98,7 @@ Completion word
      - stored and sent unchanged
    * - 95:64
      - CQE dword 2
-     - reserved, must be zero (the block stamps SQ head and SQ ID here)
+     - reserved and must be zero on the grades' own layouts and on those of ECO 1, ignored on the ECO 2 layouts. The descriptor carries the block's own SQ head and SQ ID in its place
    * - 127:96
      - CQE dword 3
      - stored and sent unchanged
@@ -112,7 +112,10 @@ Completion word
      - SQ ID
      - stored, sent in the host queue ID word and stamped into dword 2
 
-Bits 159:128 are the host queue ID word.
+Bits 159:128 are the host queue ID word. On the layouts of functional ECO 2
+a back end may fill dword 2 with the SQ head pointer and SQ identifier, as the
+NVMe base specification places them, and the completion word has no reserved
+field left.
 
 SQ-head update word
 ~~~~~~~~~~~~~~~~~~~
@@ -147,7 +150,9 @@ Credit return word
      - reserved, must be zero
 
 A word on any of the three input streams whose reserved field is not zero is
-accepted, has no other effect, and increments that stream's drop counter.
+accepted, has no other effect, and increments that stream's drop counter. On
+the ECO 2 layouts this holds for SQ-head updates and credit returns only.
+Every completion taken there is stored whatever its dword 2.
 
 Descriptor word
 ~~~~~~~~~~~~~~~
@@ -217,7 +222,7 @@ response and change nothing.
    * - 0x0000
      - ``VERSION``
      - 31:0
-     - 0x0001_0000
+     - by layout, see below
      - RO
      - AHB
    * - 0x0004
@@ -252,7 +257,7 @@ response and change nothing.
      - core
    * - 0x0028
      - ``CPL_DROP``
-     - 15:0 completions dropped for a reserved field
+     - 15:0 completions dropped for a reserved field, always 0 on the ECO 2 layouts
      - 0
      - RO
      - core
@@ -278,6 +283,29 @@ response and change nothing.
 The counters saturate at 0xFFFF and are cleared only by the core reset. Reads of
 reserved bits return 0. Registers of the core domain are reset by ``core_rst_n``
 (the quanta by the initialization that follows it), never by ``ahb_hresetn``.
+
+``VERSION`` and ``CPL_DROP`` depend on the layout. ``VERSION`` tells the ECO 2
+layouts from the others, but not the layouts of ECO 1 from the grades' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - sign-off levels
+     - ``VERSION``
+     - ``CPL_DROP``
+   * - the two grades
+     - ``imola_cqs``, ``imola_cqs_1ghz``
+     - 0x0001_0000
+     - completions with dword 2 not zero
+   * - functional ECO 1
+     - ``imola_cqs_eco1``, ``imola_cqs_1ghz_eco1``
+     - 0x0001_0000
+     - completions with dword 2 not zero
+   * - functional ECO 2
+     - ``imola_cqs_eco2``, ``imola_cqs_1ghz_eco2``
+     - 0x0001_0002
+     - always 0
 
 Registers in the AHB domain answer with no wait state. An access to a core
 register crosses into the core domain through a four-phase request and
@@ -382,6 +410,9 @@ the queue held a further written response.
      - no
    * - functional ECO 1, release 1.2
      - ``imola_cqs_eco1`` (850 MHz), ``imola_cqs_1ghz_eco1`` (1 GHz)
+     - yes
+   * - functional ECO 2, on the layouts of ECO 1
+     - ``imola_cqs_eco2`` (850 MHz), ``imola_cqs_1ghz_eco2`` (1 GHz)
      - yes
 
 Reset

@@ -273,7 +273,8 @@ tick reaches the age threshold sooner.
 The capsule stamps the SQ head from the status row and the SQ ID from bits 31:16
 of the host queue ID word into dword 2. Each descriptor bit carries a defined
 value. Each input bit is used or checked, and a word whose reserved field is not
-zero is dropped and counted.
+zero is dropped and counted. In the layouts of functional ECO 2 dword 2 of a
+completion is neither used nor checked (section Functional ECO 2).
 
 Register port
 -------------
@@ -664,6 +665,158 @@ routed database of release 1.1. It keeps the ports, pins, outline, placement
 and clock tree of that database, and no logic cell of it is moved or removed.
 The findings of the review of the ECO and their covers are rows 33 to 36 of
 the Design review.
+
+Functional ECO 2
+----------------
+
+The completion queue entry of the NVMe base specification carries the SQ head
+pointer and the SQ identifier in dword 2, and a back end that builds whole
+entries fills them. The capsule builder replaces dword 2 with its own stamps
+(section Coalescing and capsules), yet up to ECO 1 the ingress manager dropped
+every completion whose dword 2 (bits 95:64 of the completion word) was not
+zero and counted it in ``CPL_DROP``. Functional ECO 2 stores every completion
+that is taken and ignores its dword 2. The drop pulse is never raised, and
+``CPL_DROP`` keeps its counter and reads 0. SQ-head updates and credit returns
+keep their reserved-field checks and drop counters. ``VERSION`` reads
+0x0001_0002 on the ECO 2 layouts. The layouts of release 1.1 and of ECO 1
+read 0x0001_0000, since ECO 1 left ``VERSION`` as it was. The rate, the
+latency, the ports and every descriptor field are unchanged (Interface,
+sections Completion word and Registers).
+
+ECO 2 is a metal-only change on the routed ECO 1 layout of each grade, at the
+levels ``imola_cqs_eco2`` (850 MHz) and ``imola_cqs_1ghz_eco2`` (1 GHz), so
+its layouts also carry the status condition of ECO 1.
+
+The RTL change is ``eco/rtl2.patch``, applied after ``eco/rtl.patch``. It
+removes the dword 2 check of the ingress manager, its spare pair and its drop
+pulse together, and sets ``VERSION``. The spare pair held the two free entries
+of a dropped completion for the next completion. Without drops it would never
+fill, and with the check alone removed it and the drop pulse would be logic
+that no input reaches, which coverage cannot reach and in which no mutant can
+be caught. Every register left in the patched RTL can be reached and
+observed. The ``CPL_DROP`` counter stays in the register port with no
+increment. ``rtl/``, ``tb/`` and the patches of ECO 1 stay as released, and
+for the ECO 2 levels make applies ``eco/rtl.patch``, ``eco/bench.patch``,
+``eco/rtl2.patch`` and ``eco/bench2.patch`` in this order to the copy in
+``build/LEVEL/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - patched RTL
+     - ECO 2 layouts
+   * - dword 2 check (reduction of bits 95:64)
+     - removed
+     - in place, its output's live loads moved to constant nets
+   * - spare pair (valid register and 18 index registers)
+     - removed
+     - in place, unobservable
+   * - drop pulse (``cpl_drop_inc``)
+     - removed, held at 0
+     - register in place and unobservable, its loads moved to constant nets
+   * - ``CPL_DROP`` counter
+     - kept, no increment
+     - kept, no increment
+   * - ``VERSION``
+     - 0x0001_0002
+     - bit 1 set by a spare AO21 at the read data register
+   * - SQ-head update and credit return checks
+     - unchanged
+     - unchanged
+
+A respin of a grade may change only the masks of M2 to M4 and V1 to V3, six
+masks in all. Every cell, fill and decap included, keeps its master and its
+place, and the change is built from the spare cells and tie nets of the base
+layers (section Spare cells). Each ECO 2 level includes the locked limits of
+its grade unchanged. Its frozen check starts from the grade's ECO 1 routed
+DEF and keeps the ports, pins, pin order, outline, placement, base layers and
+clock tree. M1, V4 and every layer above V4, by the names of the kit's
+technology LEF, are held and may not change. The level's goals are 0 cells
+added, removed, moved and resized, and at most 40 nets rerouted.
+``make LEVEL=imola_cqs_eco2 final`` (or ``LEVEL=imola_cqs_1ghz_eco2``) builds
+the grade's ECO 1 level first and then the edit of ``eco/eco2.mk``.
+
+Cut points and values
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco2_plan.py`` plans the edit from the ECO 1 level's final netlist and
+DEF and from the cells' Liberty functions. It finds every object by query, by
+a cell's function, a net's connections and the distance between places, and
+the registers of the removed logic by their RTL names, never by a layout's
+cell name.
+
+The sources of the removed function are the inputs ``cpl_data[95:64]`` and the
+outputs of ``spare_valid`` and ``cpl_drop_inc``. The script follows the nets
+that these sources alone set, which are the reduction and what only it feeds.
+The registers ``spare_valid``, ``cpl_drop_inc`` and the 18 index registers of
+the spare pair, the logic that only they read and the reduction's gates stay
+in place, and no output depends on them. Every other load of those nets is a
+cut input and moves to a constant net.
+
+Each cut input takes the value that it has with dword 2 zero and the spare
+pair empty, found by evaluating the netlist. That value can be high, because
+synthesis merged the reduction into the gates of ``accept``, where the cut
+carries a zero test. Tied low, such an input would hold ``accept`` low for
+every completion, and the free map would drain after 256 completions.
+
+A high comes from a spare inverter and a low from a spare buffer, each with
+its input left on its group's tie-low net. Where every live load of a net is
+a cut input of one value, the net itself becomes the constant net: its
+driver's output pin is taken off and the nearest spare cell of that value
+drives the net, so that its loads keep their wiring. Any other cut input
+moves to a new constant net, driven by the nearest free spare cell of its
+value, which also serves the cut inputs of that value within 12 um
+(``--reach``).
+
+``VERSION`` gains bit 1 at the register port's read data register. A spare
+AO21 drives the D input of bit 1. Its B input takes the register's old D net,
+and A1 and A2 take the net that loads ``VERSION``, or two nets whose AND is
+that term where no single net carries it. The script finds the term as the
+next state of bit 16, the one bit set in the old ``VERSION``, with bit 16's
+own state at zero.
+
+Before the plan is written, the script simulates the edited netlist against
+the unedited one over 4,096 random vectors (``--vectors``), half of them
+addressing ``VERSION``, with dword 2 zero and the spare pair empty in the
+unedited netlist. Every live register input and every output port must
+match, and the D input of read data bit 1 must differ by the ``VERSION`` term
+alone. ``eco/eco2_def.py edit`` then applies the pin moves to the ECO 1 DEF.
+The netlist written from the edited DEF (``eco/eco2_db.tcl``) must be proved
+equal to the twice-patched RTL by the equivalence check before any routing
+(``make eco2-equiv-edited``).
+
+Routing with held wiring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A changed net keeps its wiring, and only its M2 to M4 and V1 to V3 pieces
+change. Wiring that served only moved pins bound for one new net goes to that
+net with them, so the new connection reaches the pins where the old one did.
+Other pieces on M2 to M4 and V1 to V3 that served only moved pins are removed.
+Pieces on held layers stay, and those left without a load are stated in the
+record of the run.
+
+The changed connections are routed in a session of their own
+(``eco/eco2_route.tcl``), on M2 to M4 for signals and clocks alike.
+``eco/eco2_def.py`` writes the session's layout, in which the changed
+connections are the only nets. Every other net keeps its shapes as fixed
+special wiring, cut to a window around the change, and M2 to M4 are blocked
+outside that window. Each changed net's kept wiring is reached through a tap
+on one of its own M2 to M4 pieces, the one nearest the pins that it must
+reach, so that each added branch starts from an existing piece of the net.
+
+After each attempt ``eco2_def.py check`` reads the router's violations and
+keeps those that touch a new wire, leaving out those between a net and its
+own kept wiring. An attempt that leaves one is followed by another, which
+clears the net's own M2 to M4 pieces beside the moved pins at the violation
+and picks taps away from it, up to three attempts in all. A net that cannot
+be closed on M2 to M4 in three attempts may use M5 and V4, and is listed as a
+miss. ``eco2_def.py splice`` adds the routed wires to the edited DEF, which
+takes the place of the fill stage, so that the flow's own final report and
+GDS merge write the DEF, netlist, SPEF and GDS.
+
+The findings of the review of ECO 2 and their covers are rows 42 to 44 of the
+Design review.
 
 Floorplan
 ---------
