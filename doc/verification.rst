@@ -665,6 +665,115 @@ Limits of the ECO 1 cases
 - Each status bit is checked alone and all fifteen together, on queues of a
   few banks. Other combinations come only from the random draw.
 
+Functional ECO 2
+----------------
+
+The ECO 2 levels ``imola_cqs_eco2`` and ``imola_cqs_1ghz_eco2`` run the
+testbench and the reference model with ``eco/bench.patch`` and then
+``eco/bench2.patch``, on the RTL with ``eco/rtl.patch`` and
+``eco/rtl2.patch`` (Specification, section Functional ECO 2). ``tb/`` and the
+ECO 1 bench patch stay as they are, and the grades' levels and the ECO 1
+levels run their own testbenches unchanged.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model stores every completion taken, whatever its dword 2, and expects
+``CPL_DROP`` to read 0 and ``VERSION`` 0x0001_0002. SQ-head updates and credit
+returns with a reserved bit set are dropped and counted as before. The
+descriptor's dword 2 is checked as before, against the queue's SQ-head updates
+and the SQ ID of the host queue ID word, so a descriptor that carried the
+completion's own dword 2 fails.
+
+Dword 2
+~~~~~~~
+
+Every completion that the testbench draws carries a random SQ head and SQ ID
+in dword 2 three times in four, and zero otherwise. That draw has a generator
+of its own, so every other word of a run is the one that the ECO 1 testbench
+drew. The latency assertion now takes
+completions with any dword 2, where it took only those with dword 2 zero.
+``VERSION`` is read wherever the released testbench reads it, now against
+0x0001_0002. Each run ends with the case ``final_registers``, which reads
+``CPL_DROP`` and ``VERSION``, and prints the number of completions taken with
+dword 2 set before its verdict.
+
+``limits/reserved_fields`` keeps its four completions with dword 2 set
+(0x0000_0001, 0x8000_0000, 0xFFFF_FFFF and 0x0001_0000) but now expects all
+four to be sent, each with the SQ head of the last good update. Its SQ-head
+updates and credit returns with a reserved bit set must still be dropped and
+counted.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases follow those of ECO 1 in ``+test=error_status``, because
+sign-off takes twelve runs at most and ECO 1 took the twelfth. They also run
+alone as ``+test=dword2``, which serves the bad input below and is not a
+sign-off run. In every case each capsule of the case's queues must carry in
+dword 2 the queue's SQ head and the SQ ID of its own host queue ID word, and
+``CPL_DROP`` must read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - stimulus and check
+   * - ``dword2_all_ones``
+     - A queue without credits takes an SQ-head update (0x5A5A) and eight completions whose dword 2 is all ones, bit 0, bit 31, the low half, the high half, bit 16, zero and all ones. None is sent before its credits, and then all eight leave in a row with SQ head 0x5A5A. Then in every bank a queue with four credits takes four completions with dword 2 all ones in a row and sends all four. Last, an idle queue's latency with dword 2 all ones
+   * - ``dword2_after_reset``
+     - A completion with dword 2 all ones is first offered in the cycle after a two-cycle core reset begins and is held through it, followed by one with 0x0001_0000. The first is taken in cycle *R* + 256 and both are sent. After a three-cycle reset, two completions with dword 2 set and a credit return offered in cycle *R* + 254 are taken in cycle *R* + 256 and sent
+   * - ``dword2_two_free``
+     - 255 idle queues hold one response each with dword 2 set, which leaves two entries free. Completions with dword 2 set then come in consecutive cycles, to two new queues, twice to a held queue, and twice to one new queue, and exactly one is taken. With 254 idle queues (four entries free) three completions to new queues come, and exactly two are taken. The next must wait 200 cycles, until a descriptor frees entries, and then be taken within the ready delay. The model must hold no entry after each drain
+   * - ``dword2_reserved_bits``
+     - SQ-head updates with each reserved bit (11 to 15) set and with all of them, among completions with dword 2 all ones to their queue and to a queue without credits, and credit returns with each reserved bit (11 to 15, 28 to 31) and with all of them to the second queue. The first queue's five capsules carry the SQ head of the last good update (0x1234), the second queue sends nothing, ``SQH_DROP`` rises by 6 and ``CRD_DROP`` by 10. A later good update reaches the next capsule, and after five good credits the second queue sends its five responses
+   * - ``latency_probe``
+     - an idle queue's latency with a non-zero dword 2
+
+Bad inputs
+~~~~~~~~~~
+
+``make LEVEL=imola_cqs_eco2 eco2-bench-case`` runs ``+test=dword2`` of the ECO 2
+testbench on the ECO 1 RTL, which drops and counts a completion whose dword 2
+is not zero. It passes only when the run ends in ``BENCH FAIL`` with
+``dword2_all_ones`` failing. ``make LEVEL=imola_cqs_eco2 eco2-patches-case``
+applies ``eco/rtl2.patch`` to a copy of the RTL with the ECO 1 patch, and
+passes only when the patch applies there and is refused by the same copy once
+one line of its context in the register port differs. The ECO 1 cases
+``eco-patches-case`` and ``eco-bench-case`` run at the ECO 2 levels too.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage and mutant checks run at the ECO 2 levels on the
+twice-patched RTL. The RTL patch removes the check, the spare pair and the
+drop pulse, so no logic is left there that no input reaches, and a mutant in
+the ingress manager can be caught at the ports (Design review, row 42). The layouts keep the removed registers as unobservable ones, and
+these are judged by the equivalence checks (Specification, section Functional
+ECO 2), not by the testbench. The bench, coverage and mutant figures belong
+to the sign-off runs of the ECO 2 levels and are not given here.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` runs its function checks on the ECO 2 copy at 850 MHz
+(``imola_cqs_eco2``): the four patches applied, the patch and bench cases of
+both ECOs, equivalence of the patched netlist, sign-off's design, bench,
+coverage and mutants checks on the patched copy, and the early run on its
+synthesized netlist. The bench, coverage and mutants of the ECO 1 copy, like
+those of the released RTL, now run in ``make signoff`` only.
+
+Limits of the ECO 2 cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The constants at the cut points and the registers left unobservable in the
+  layouts are judged by the plan script's simulation and the equivalence
+  checks. The gate-level runs of the testbench at sign-off see them only
+  through the ports.
+- Each dword 2 pattern of ``dword2_all_ones`` is tried on one queue. Other
+  values come only from the random draw.
+
 Gate-level checks of the final netlist
 --------------------------------------
 
