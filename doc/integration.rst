@@ -564,6 +564,34 @@ On the layouts of release 1.2 the ports were seven descriptor outputs at each
 grade, up to 8.6 ps (runs/eco1.rst). A chip that was timed with a grade's
 models takes the ECO level's models, or keeps the margin above on these ports.
 
+Functional ECO 2
+~~~~~~~~~~~~~~~~
+
+Functional ECO 2 is made on the ECO 1 layouts, and each of its levels stands
+in for the ECO 1 level of its grade at the chip: ``imola_cqs_eco2`` for
+``imola_cqs_eco1`` and ``imola_cqs_1ghz_eco2`` for ``imola_cqs_1ghz_eco1``.
+``make check-dropin`` compares the level's views with those of the ECO 1 level
+(``build/ECO1_LEVEL/handoff``), by the rules of the table above. The abstract
+must equal the ECO 1 abstract in size, pins, obstructions and supply shapes.
+The change lies on M2 to M4 and V1 to V3 alone, beneath the abstract's
+obstructions of M1 to M6 over the whole block. Each model must be within 2 ps and 0.1 fF of the ECO 1
+model at every port, or the port is stated with its figure and reason.
+Figures of the check on the ECO 2 layouts are not given here.
+
+The 32 inputs ``cpl_data[95:64]`` keep their pins, their capacitance and the
+budget of the completions, and lose their timing checks. On the ECO 2 layouts
+nothing that they drive reaches an output or a register that an output
+depends on (Specification, section Functional ECO 2), so a setup or hold check
+that a model or sign-off still gives for them ends at an unobservable register
+and need not be met.
+
+On the ECO 2 layouts the back end may send whole completion queue entries with
+dword 2 filled. On the grades' own layouts and on those of ECO 1 it must send
+dword 2 as zero, since a completion with dword 2 set is dropped there and
+counted in ``CPL_DROP``. ``VERSION`` reads 0x0001_0002 on the ECO 2 layouts
+and 0x0001_0000 on all others, so software can tell the ECO 2 layouts apart
+but not the ECO 1 layouts from the grades' own (Interface, section Registers).
+
 Layout revision against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
