@@ -8,8 +8,9 @@ power plans, and the design's own hazards) and reported only faults they could
 show with a failing case. Cases 24 to 27 come from a second review of the revised
 plan, cases 28 to 32 from a review of the 1 GHz grade against its budgets, and
 cases 33 to 36 from a review of functional ECO 1 at limits, errors and mode
-changes, and cases 37 to 41 from a review of the layout revision (hold
-recovery and spare cells) against the budgets.
+changes, cases 37 to 41 from a review of the layout revision (hold
+recovery and spare cells) against the budgets, and cases 42 to 44 from a
+review of the plan of functional ECO 2 as a metal-only change.
 
 Each fix is part of the Specification. Tests are named by testbench run and case
 (``run/case``). Where a run is named without a case, its figure or the reference
@@ -384,3 +385,37 @@ model's check of its descriptors covers the finding.
      - The frozen check of both ECO levels on the revision: 6 of 6 items, 0 cells moved or removed, 20 added, 136 and 92 nets
        rerouted, in the
        ``--record`` runs of 47224ef (runs/eco1.rst)
+   * - 42
+     - With the dword 2 check alone taken out of the RTL, the spare pair and the
+       drop pulse stay as logic that no input reaches. Coverage can never
+       reach it, and a mutant inside it can never be caught.
+     - serious
+     - The RTL patch removes the check, the spare pair and the drop pulse
+       together. ``CPL_DROP`` reads 0 from its counter, which has no
+       increment. The layout moves the loads of those registers to constant
+       nets, and the registers stay in place, unobservable.
+     - Coverage and mutants on the twice-patched RTL, and sign-off's
+       equivalence checks at both ECO 2 levels, with the unobservable
+       registers named in runs/eco2.rst
+   * - 43
+     - "Tie low" breaks ``accept`` where the cut carries a zero test (a NOR
+       into an AND with the handshake). ``accept`` is then 0 for every
+       completion, and the free map drains after 256 completions.
+     - serious
+     - Each cut input takes its value with dword 2 zero and the spare pair
+       empty, evaluated in the netlist, and a high comes from a spare
+       inverter. The edited netlist is simulated against the unedited one and
+       proved equal to the twice-patched RTL before routing.
+     - The simulation check of ``eco/eco2_plan.py``, the equivalence of the
+       edited netlist (``make eco2-equiv-edited``), sign-off's equivalence of
+       the final netlists, and the patched testbench's completions with
+       dword 2 zero and set
+   * - 44
+     - Routing a changed net again removes its wiring on held layers (M5 and
+       M6 segments), and the frozen check of those layers fails.
+     - minor
+     - A changed net keeps its wiring. Only M2 to M4 pieces that served moved
+       pins are removed, each added branch starts from an existing M2 to M4
+       piece of its net, and the stubs left without a load are stated.
+     - The frozen check with its held layers at both ECO 2 levels, and the
+       record's list of GDS layers with changed shapes (runs/eco2.rst)
