@@ -678,7 +678,7 @@ zero and counted it in ``CPL_DROP``. Functional ECO 2 stores every completion
 that is taken and ignores its dword 2. The drop pulse is never raised, and
 ``CPL_DROP`` keeps its counter and reads 0. SQ-head updates and credit returns
 keep their reserved-field checks and drop counters. ``VERSION`` reads
-0x0001_0002 on the ECO 2 layouts. The layouts of release 1.1 and of ECO 1
+0x0001_0002 on the ECO 2 layouts. The grades' own layouts and those of ECO 1
 read 0x0001_0000, since ECO 1 left ``VERSION`` as it was. The rate, the
 latency, the ports and every descriptor field are unchanged (Interface,
 sections Completion word and Registers).
@@ -751,8 +751,8 @@ outputs of ``spare_valid`` and ``cpl_drop_inc``. The script follows the nets
 that these sources alone set, which are the reduction and what only it feeds.
 The registers ``spare_valid``, ``cpl_drop_inc`` and the 18 index registers of
 the spare pair, the logic that only they read and the reduction's gates stay
-in place, and no output depends on them. Every other load of those nets is a
-cut input and moves to a constant net.
+in place, and no output depends on them. Every load of those nets outside
+this logic is a cut input and moves to a constant net.
 
 Each cut input takes the value that it has with dword 2 zero and the spare
 pair empty, found by evaluating the netlist. That value can be high, because
@@ -762,7 +762,7 @@ every completion, and the free map would drain after 256 completions.
 
 A high comes from a spare inverter and a low from a spare buffer, each with
 its input left on its group's tie-low net. Where every live load of a net is
-a cut input of one value, the net itself becomes the constant net: its
+a cut input of one value, the net itself becomes the constant net. Its
 driver's output pin is taken off and the nearest spare cell of that value
 drives the net, so that its loads keep their wiring. Any other cut input
 moves to a new constant net, driven by the nearest free spare cell of its
