@@ -691,12 +691,11 @@ Dword 2
 Every completion that the testbench draws carries a random SQ head and SQ ID
 in dword 2 three times in four, and zero otherwise. That draw has a generator
 of its own, so every other word of a run is the one that the ECO 1 testbench
-drew. The latency assertion now takes
-completions with any dword 2, where it took only those with dword 2 zero.
-``VERSION`` is read wherever the released testbench reads it, now against
-0x0001_0002. Each run ends with the case ``final_registers``, which reads
-``CPL_DROP`` and ``VERSION``, and prints the number of completions taken with
-dword 2 set before its verdict.
+drew. The latency assertion now takes completions with any dword 2, where it
+took only those with dword 2 zero. ``VERSION`` is read wherever the released
+testbench reads it, now against 0x0001_0002. Each run ends with the case
+``final_registers``, which reads ``CPL_DROP`` and ``VERSION``, and prints the
+number of completions taken with dword 2 set before its verdict.
 
 ``limits/reserved_fields`` keeps its four completions with dword 2 set
 (0x0000_0001, 0x8000_0000, 0xFFFF_FFFF and 0x0001_0000) but now expects all
@@ -710,9 +709,10 @@ Directed cases
 The directed cases follow those of ECO 1 in ``+test=error_status``, because
 sign-off takes twelve runs at most and ECO 1 took the twelfth. They also run
 alone as ``+test=dword2``, which serves the bad input below and is not a
-sign-off run. In every case each capsule of the case's queues must carry in
-dword 2 the queue's SQ head and the SQ ID of its own host queue ID word, and
-``CPL_DROP`` must read 0.
+sign-off run. Besides the model, ``dword2_all_ones``, ``dword2_after_reset``
+and ``dword2_reserved_bits`` compare dword 2 of every capsule of their queues
+with the queue's SQ head and the SQ ID of its host queue ID word, and every
+case but the latency probe reads ``CPL_DROP`` as 0.
 
 .. list-table::
    :header-rows: 1
@@ -749,10 +749,11 @@ Coverage and mutants
 Sign-off's coverage and mutant checks run at the ECO 2 levels on the
 twice-patched RTL. The RTL patch removes the check, the spare pair and the
 drop pulse, so no logic is left there that no input reaches, and a mutant in
-the ingress manager can be caught at the ports (Design review, row 42). The layouts keep the removed registers as unobservable ones, and
-these are judged by the equivalence checks (Specification, section Functional
-ECO 2), not by the testbench. The bench, coverage and mutant figures belong
-to the sign-off runs of the ECO 2 levels and are not given here.
+the ingress manager can be caught at the ports (Design review, row 42). The
+layouts keep the removed registers as unobservable ones, which the
+equivalence checks judge (Specification, section Functional ECO 2) and the
+testbench cannot. The bench, coverage and mutant figures belong to the
+sign-off runs of the ECO 2 levels and are not given here.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
