@@ -132,7 +132,7 @@
      if (count_for(other) != 0)
        fail("a dropped credit return took effect");
      send_credits(other, 1);
-@@ -2945,6 +2966,219 @@
+@@ -2945,6 +2966,251 @@
      probe_latency(fresh_queue());
    endtask
  
@@ -345,6 +345,38 @@
 +    check_counters();
 +    case_end();
 +
++    // Two queues of each bank send capsules under an SQ-head update in every
++    // cycle, to each of them in turn. One more capsule of each after the flood
++    // must carry the last update that the queue took, which a status write-back
++    // drained out of order would lose.
++    case_begin("dword2_beside_sq_head");
++    for (int bank = 0; bank < BANKS; bank++) begin
++      queue_list_t targets;
++      targets.push_back(fresh_queue(bank));
++      targets.push_back(fresh_queue(bank));
++      foreach (targets[i])
++        repeat (4)
++          send_dword2(targets[i], 32'hFFFF_FFFF);
++      wait_inputs();
++      wait_cycles(WRITTEN_CYCLES);
++      start_flood(targets);
++      foreach (targets[i])
++        send_credits(targets[i], 4);
++      wait_descriptors(dsc_count + 8, 400);
++      stop_flood();
++      wait_drained(DRAIN_LIMIT);
++      foreach (targets[i]) begin
++        send_dword2(targets[i], nonzero_dword2());
++        send_credits(targets[i], 1);
++      end
++      wait_drained(DRAIN_LIMIT);
++      foreach (targets[i])
++        if (count_for(targets[i]) != 5)
++          fail($sformatf("bank %0d: %0d of 5 capsules of queue %0d", bank, count_for(targets[i]), targets[i]));
++    end
++    check_counters();
++    case_end();
++
 +    case_name = "latency_probe";
 +    probe_dword2(fresh_queue(), nonzero_dword2());
 +  endtask
@@ -352,7 +384,7 @@
    // run
  
    initial begin : main
-@@ -3026,6 +3260,7 @@
+@@ -3026,6 +3292,7 @@
      registers_busy = 1'b0;
      error_odds = 0;
      error_count = 0;
@@ -360,7 +392,7 @@
      model = new();
  
      test_name = "workload";
-@@ -3035,6 +3270,7 @@
+@@ -3035,6 +3302,7 @@
      test_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
      drive_state = 32'h2545_F491 ^ (seed * 32'h0003_0005 + 7);
      status_state = 32'h6A09_E667 ^ (seed * 32'h0007_0003 + 5);
@@ -368,7 +400,7 @@
  
      // power-up
      wait_cycles(4);
-@@ -3053,10 +3289,22 @@
+@@ -3053,10 +3321,22 @@
        "races": run_races();
        "link_storm": run_link_storm();
        "sq_head": run_sq_head();
@@ -392,7 +424,7 @@
      case_name = "latency_idle_queue";
      case_errors = errors - latency_errors;
      if (latency_checks == 0)
-@@ -3067,6 +3315,7 @@
+@@ -3067,6 +3347,7 @@
      $display("%0d cycles, %0d descriptors, more pending clear with a further response %0d times, oldest accepted %0d cycles before",
               cycle, dsc_count, model.lone_flags, model.lone_flag_worst);
      $display("%0d descriptors with a non-zero status field", error_count);
