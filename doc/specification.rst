@@ -766,8 +766,14 @@ a cut input of one value, the net itself becomes the constant net. Its
 driver's output pin is taken off and the nearest spare cell of that value
 drives the net, so that its loads keep their wiring. Any other cut input
 moves to a new constant net, driven by the nearest free spare cell of its
-value, which also serves the cut inputs of that value within 12 um
+value, which also serves the cut inputs of that value within 20 um
 (``--reach``).
+
+A cut net that keeps a scan input loses most of its load, so the scan path
+through it gets faster. At 850 MHz the drop register's path to the next
+chain flop then missed hold at FF by 0.9 ps in a first layout. The scan input
+of every such net therefore moves behind the nearest free spare buffer, whose
+input joins the cut net. The chain keeps its order and polarity.
 
 ``VERSION`` gains bit 1 at the register port's read data register. A spare
 AO21 drives the D input of bit 1. Its B input takes the register's old D net,
@@ -790,11 +796,21 @@ Routing with held wiring
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A changed net keeps its wiring, and only its M2 to M4 and V1 to V3 pieces
-change. Wiring that served only moved pins bound for one new net goes to that
-net with them, so the new connection reaches the pins where the old one did.
-Other pieces on M2 to M4 and V1 to V3 that served only moved pins are removed.
-Pieces on held layers stay, and those left without a load are stated in the
-record of the run.
+change. The via on each moved pin and the pieces within 0.6 um of it that
+no remaining pin needs are taken off (``--radius``). Wiring beyond that
+stays as an unloaded stub, so that the net keeps most of its load and its
+other paths keep their hold margin. Pieces on held layers always stay. Where
+the pieces taken off served only moved pins bound for one new net and hold
+at least one segment, they go to that net with them, so the new connection
+reaches the pins where the old one did. Every stub is stated in the record
+of the run.
+
+A new connection to a cell pin needs a V1 via, whose M1 plate lies inside
+the pin's M1 shape, so the M1 mask is unchanged. The splice refuses any other
+new shape on M1 and any new shape on V4 or above. The frozen check counts such
+a via on M1, so each level names the nets that gain or lose one under
+``[frozen] except``, as ``make eco2-pin-vias`` lists them from the logs of the
+edit.
 
 The changed connections are routed in a session of their own
 (``eco/eco2_route.tcl``), on M2 to M4 for signals and clocks alike.
@@ -807,13 +823,17 @@ reach, so that each added branch starts from an existing piece of the net.
 
 After each attempt ``eco2_def.py check`` reads the router's violations and
 keeps those that touch a new wire, leaving out those between a net and its
-own kept wiring. An attempt that leaves one is followed by another, which
+own kept wiring and those that the kept wiring covers. A tap that the router
+cannot reach counts as a violation at its place. An attempt that leaves one is followed by another, which
 clears the net's own M2 to M4 pieces beside the moved pins at the violation
 and picks taps away from it, up to three attempts in all. A net that cannot
 be closed on M2 to M4 in three attempts may use M5 and V4, and is listed as a
-miss. ``eco2_def.py splice`` adds the routed wires to the edited DEF, which
-takes the place of the fill stage, so that the flow's own final report and
-GDS merge write the DEF, netlist, SPEF and GDS.
+miss. ``eco2_def.py splice`` adds the routed wires to the edited DEF. The
+extraction joins a net's paths only at shared points, so the splice splits a
+kept segment wherever a new wire ends on it, leads an end inside a via's
+plate to its centre, and drops new wire that runs over kept wire, which would
+close a loop. The spliced DEF takes the place of the fill stage, so that the
+flow's own final report and GDS merge write the DEF, netlist, SPEF and GDS.
 
 The findings of the review of ECO 2 and their covers are rows 42 to 44 of the
 Design review.

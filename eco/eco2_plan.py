@@ -300,7 +300,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--vectors", type=int, default=4096)
-    parser.add_argument("--reach", type=float, default=12.0)
+    parser.add_argument("--reach", type=float, default=20.0)
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -548,9 +548,30 @@ def main():
                "inputs": dict(aoi_pins, B=d1_net), "tie_net": spare["tie_net"],
                "distance": round(distance(spare["place"], places[read_data[1]]), 2)}
 
+    # A cut net that keeps a scan input loses most of its load, so its scan
+    # path gets faster and can miss hold. That scan input moves behind a
+    # spare buffer, whose input joins the cut net.
+    scan_buffers = []
+    swapped = {swap["net"] for swap in swaps}
+    for net in sorted({cut["net"] for cut in cuts} - swapped):
+        for name, pin in netlist.loads.get(net, []):
+            if name in instances and netlist.is_sequential(name) and pin == "SI" and name not in dead:
+                spare = nearest(0, places[name])
+                taken.add(spare["instance"])
+                used[spare["instance"]] = spare
+                scan_buffers.append({"net": net, "register": name, "spare": spare["instance"], "output": spare["output"],
+                                     "input": spare["inputs"][0], "tie_net": spare["tie_net"],
+                                     "distance": round(distance(spare["place"], places[name]), 2)})
+
     # the edit: pin moves, with None for an open pin
     moves = []
     new_nets = []
+    for index, buffer in enumerate(scan_buffers):
+        name = f"eco2_scan_{index}"
+        new_nets.append({"name": name, "driver": [buffer["spare"], buffer["output"]]})
+        moves.append({"instance": buffer["register"], "pin": "SI", "from": buffer["net"], "to": name, "reason": "scan path"})
+        moves.append({"instance": buffer["spare"], "pin": buffer["input"], "from": buffer["tie_net"], "to": buffer["net"],
+                      "reason": "scan path"})
     for swap in swaps:
         moves.append({"instance": swap["driver"][0], "pin": swap["driver"][1], "from": swap["net"], "to": None,
                       "reason": "net made constant"})
@@ -616,6 +637,7 @@ def main():
     # the unobservable registers: no output or live register reads them
     unobservable = sorted(name for name in dead if netlist.is_sequential(name))
     plan = {"cuts": cuts, "moves": moves, "new_nets": new_nets, "swaps": swaps, "version": version,
+            "scan_buffers": scan_buffers,
             "used_spares": sorted(used), "unobservable_registers": unobservable,
             "dead_cells": len(dead), "closed_nets": sorted(closed), "report": report}
     with open(args.out, "w") as handle:
@@ -627,6 +649,8 @@ def main():
               f" from {cut['source']['instance']} ({cut['source']['kind']}) at {cut['distance']} um")
     print(f"eco2_plan: version {version['register']}/D through {version['and_or']} at {version['distance']} um,"
           f" A1 {version['inputs']['A1']} A2 {version['inputs']['A2']}")
+    for buffer in scan_buffers:
+        print(f"eco2_plan: scan input {buffer['register']}/SI on {buffer['net']} behind {buffer['spare']} at {buffer['distance']} um")
     for swap in swaps:
         print(f"eco2_plan: net {swap['net']} made constant {swap['value']} by {swap['spare']}, its driver {swap['driver'][0]} taken off")
     print(f"eco2_plan: {len(moves)} pins moved, {len(new_nets)} new nets, {len(swaps)} nets made constant,"
