@@ -88,10 +88,12 @@ all: synth
 # Its stamp holds the hashes of the inputs and of the tools' versions, and is
 # rewritten only when these differ. Arguments: files, then a command whose
 # output counts too.
+# Each make writes its own temporary file, so that two makes that check one
+# stamp at once do not remove each other's.
 define stamp
 @mkdir -p $(@D)
-@{ $(2) sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+@{ $(2) sha256sum $(1); } > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs of $(@D) changed"; fi
 endef
 
 # cut platform

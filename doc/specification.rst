@@ -796,14 +796,19 @@ Routing with held wiring
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A changed net keeps its wiring, and only its M2 to M4 and V1 to V3 pieces
-change. The via on each moved pin and the pieces within 0.6 um of it that
-no remaining pin needs are taken off (``--radius``). Wiring beyond that
-stays as an unloaded stub, so that the net keeps most of its load and its
-other paths keep their hold margin. Pieces on held layers always stay. Where
-the pieces taken off served only moved pins bound for one new net and hold
-at least one segment, they go to that net with them, so the new connection
-reaches the pins where the old one did. Every stub is stated in the record
-of the run.
+change. Only the via on each moved pin is taken off. Where the net's wire
+ends on that via, the via's M2 plate stays as a patch, so that the wire keeps
+its shape. The rest of the wire to the moved pin stays as an unloaded stub.
+Cutting it back left new line ends beside other nets, and the minimum area
+of short remnants under held vias, at every cut in earlier layouts, and cost
+the nets their load (``--radius`` takes the dead wiring within a radius of
+each moved pin off, and carries what served only pins bound for one new net
+over to it). Where the router finds no way onto a moved pin beside the old
+net's stub, the next attempt clears the stub's M2 to M4 pieces beside that
+pin, never one joined to wiring on a held layer, and joins the net again
+around it. A piece that joins two kept pieces is never taken off, and a
+piece left with no pin and nothing on a held layer would float and goes.
+Every stub is stated in the record of the run.
 
 A new connection to a cell pin needs a V1 via, whose M1 plate lies inside
 the pin's M1 shape, so the M1 mask is unchanged. The splice refuses any other

@@ -64,7 +64,7 @@ $(ECO2_DIR)/routed.def: $(ECO2_DIR)/edited.def $(BUILD)/equiv_edited/proved
 	      --summary $$dir/summary.json --edited $$dir/edited.def --lef $(ECO2_LEFS) > $$dir/check.log 2>&1; \
 	    status=$$?; \
 	  else \
-	    python3 eco/eco2_def.py access --routing $$dir/routing.def --log $$dir/route.log > $$dir/check.log 2>&1; \
+	    python3 eco/eco2_def.py access --routing $$dir/routing.def --log $$dir/route.log --lef $(ECO2_LEFS) > $$dir/check.log 2>&1; \
 	    status=1; \
 	  fi; \
 	  echo "attempt $$attempt: $$(tail -2 $$dir/check.log | head -1)"; \
