@@ -301,6 +301,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--vectors", type=int, default=4096)
     parser.add_argument("--reach", type=float, default=20.0)
+    # an x1 spare cell with 18 inputs over 14 um gave 0.33 ns of slew at SS,
+    # over the limit of 0.32
+    parser.add_argument("--fanout", type=int, default=12)
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -468,14 +471,17 @@ def main():
         spare = None
         for instance in groups:
             candidate = used[instance]
-            if groups[instance]["value"] == cut["value"] and distance(candidate["place"], cut["place"]) <= args.reach:
+            if groups[instance]["value"] == cut["value"] and distance(candidate["place"], cut["place"]) <= args.reach \
+                    and groups[instance]["loads"] < args.fanout:
                 spare = candidate
                 break
         if spare is None:
             spare = nearest(cut["value"], cut["place"])
             taken.add(spare["instance"])
             used[spare["instance"]] = spare
-            groups[spare["instance"]] = {"value": cut["value"], "name": f"eco2_{'high' if cut['value'] else 'low'}_{len(groups)}"}
+            groups[spare["instance"]] = {"value": cut["value"], "name": f"eco2_{'high' if cut['value'] else 'low'}_{len(groups)}",
+                                         "loads": 0}
+        groups[spare["instance"]]["loads"] += 1
         cut["source"] = {"kind": "inverter" if cut["value"] else "buffer", "instance": spare["instance"],
                          "pin": spare["output"], "net": groups[spare["instance"]]["name"]}
         cut["distance"] = round(distance(spare["place"], cut["place"]), 2)

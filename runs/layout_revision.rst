@@ -217,7 +217,63 @@ each, which the routed pass takes.
 
 The routed margins take the largest value: 9 ps at SRAM inputs and 7 ps
 elsewhere at 850 MHz, 5 and 7 ps at 1 GHz. The flow's extraction reads the
-SRAM inputs 5 ps optimistic on average at 850 MHz, which was not traced.
+SRAM inputs 5 ps optimistic on average at 850 MHz (traced below).
+
+Extraction gap at the SRAM inputs
+---------------------------------
+
+The gap was traced on the 850 MHz layout of release 1.3 (DEF a03f52f5...) at
+``u_bank[3].u_ctx_ram[0].u_macro/wd_in[4]``, the SRAM input with the least
+hold at FF in sign-off (1.98 ps, 10.22 ps in the flow), against a run of
+``signoff run signoff/imola_cqs.toml --only slack`` on the same layout. Each
+part below was isolated by timing the pin in OpenSTA with the flow's
+libraries and constraints and swapping in sign-off's parasitics for one group
+of nets at a time, and the other way round.
+
+.. list-table:: Hold at FF, flow against sign-off (ps)
+   :header-rows: 1
+
+   * - part
+     - ``wd_in[4]``
+     - 39 SRAM ends within 10 ps, mean / largest
+   * - router against OpenSTA, same parasitics
+     - 0.06
+     - 0.35 / 0.87
+   * - libraries, constraints, derates
+     - 0.00
+     - 0.00 / 0.00
+   * - parasitics of the three clock trunk nets
+     - 2.81
+     - 2.52 / 3.60
+   * - parasitics of the other 646 clock nets
+     - 1.47
+     - 0.84 / 1.70
+   * - parasitics of the signal nets
+     - 3.90
+     - 1.74 / 4.49
+   * - total
+     - 8.24
+     - 5.46 / 8.81
+
+The trunk nets use the wide non-default rule (M5 at 0.12 um, M6 at 0.16 um).
+Sign-off prices their resistance at the single width per layer of the
+extraction rules (1,425 ohm on the east branch, against 1,406 predicted from
+the drawn length at that width), while the flow's extraction takes the drawn
+width (481 ohm, 482 predicted) and gives the root net 1.9 times sign-off's
+capacitance. Sign-off's wire delay from the root to each branch is therefore
+about twice the flow's (36.6 against 18.8 ps east, 31.7 against 16.6 ps
+west). The branches lie beyond the point where clock reconvergence credit
+stops, so an SRAM clocked from the east branch and written from registers on
+the west branch loses 2.8 to 3.6 ps at sign-off (the context SRAMs of banks
+2, 3, 6 and 7 and the status SRAM of bank 5), and nothing where both sit on
+one branch. On the signal nets the flow's capacitance is a median 1.17 times
+sign-off's over 39,967 nets, more to ground and less coupling, with
+resistance within 2%. On the write-data path the four nets carry 0.15 to
+0.40 fF more each, behind weak drivers, so the flow's data arrives 4 ps later
+and its hold reads better. The Liberty pin capacitance (5 fF, typical view)
+is the same in both. Why the flow's extraction puts more capacitance on short
+nets, and which trunk resistance is the physical one, was not traced; nor
+were the SS corner, the 1 GHz layout and the other hold classes.
 
 Attempts
 --------
@@ -463,8 +519,8 @@ What went unchecked
 -------------------
 
 - An earlier clock at the response buffers was not tried.
-- The extraction gap at SRAM inputs (5 ps on average at 850 MHz) was measured
-  and covered by the margin, not traced.
+- The extraction gap at SRAM inputs is traced to its parts (above) but not
+  to its cause inside either extraction.
 - The plan's hold-cell counts of release 1.1 (4,042 and 4,405) differ from the
   class script's (4,057 and 5,740), untraced.
 - Thirteen and four changed windows of the ECO layouts were reached

@@ -13,7 +13,7 @@ start = "build/imola_cqs_eco1/flow/results/asap7/imola_cqs/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "Pad"]
 # nets that gain or lose a via onto a cell pin (make eco2-pin-vias)
-except = ["_3140_", "_5811_", "eco2_high_0", "eco2_high_1", "eco2_high_2", "eco2_high_3", "eco2_low_4", "eco2_scan_0", "eco2_scan_1", "eco2_version_1", "net1481", "net4864", "net5475", "spare_49_low", "spare_58_low", "spare_64_low", "u_ingress._0032_", "u_regs._0160_", "u_regs._0171_", "u_regs._0578_"]
+except = ["_3140_", "_5811_", "eco2_high_0", "eco2_high_1", "eco2_high_2", "eco2_high_3", "eco2_high_4", "eco2_low_5", "eco2_scan_0", "eco2_scan_1", "eco2_version_1", "net1481", "net4864", "net5475", "spare_49_low", "spare_58_low", "spare_64_low", "u_ingress._0032_", "u_regs._0160_", "u_regs._0171_", "u_regs._0578_"]
 reason = "a respin of the grade may change only the masks of V1 to V3 and M2 to M4, so every cell, fill included, keeps its master and place and the cell layer M1, V4 and every layer above it keep their shapes; the change is built from the spare cells and tie nets placed in the base layers. The nets under except gain or lose a V1 via onto a cell pin, whose M1 plate lies inside the pin, so that the M1 mask is unchanged although the check counts the via on M1"
 
 # ECO 2 takes CQE dword 2 out of the completion check, so the patched RTL
