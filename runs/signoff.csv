@@ -50,6 +50,23 @@ imola_cqs_1ghz_eco1,setup_slack_ns,0.036116
 imola_cqs_1ghz_eco1,synth_cells,33117
 imola_cqs_1ghz_eco1,timed_endpoints,32786
 imola_cqs_1ghz_eco1,wire_length_um,474519
+imola_cqs_1ghz_eco2,bench_cycles_per_capsule,1.763
+imola_cqs_1ghz_eco2,bench_mixed_quanta_cycles_per_capsule,1.731
+imola_cqs_1ghz_eco2,bench_single_bank_cycles_per_capsule,5.609
+imola_cqs_1ghz_eco2,bench_single_queue_cycles_per_capsule,4.016
+imola_cqs_1ghz_eco2,cell_area_um2,5974.88
+imola_cqs_1ghz_eco2,core_area_um2,32711.6
+imola_cqs_1ghz_eco2,die_area_um2,34316.1
+imola_cqs_1ghz_eco2,excepted_endpoints,164
+imola_cqs_1ghz_eco2,exceptions,11
+imola_cqs_1ghz_eco2,hold_slack_ns,0.004075
+imola_cqs_1ghz_eco2,max_delays_ns,2.176
+imola_cqs_1ghz_eco2,period_ns,1
+imola_cqs_1ghz_eco2,power_mw,143.692
+imola_cqs_1ghz_eco2,setup_slack_ns,0.036116
+imola_cqs_1ghz_eco2,synth_cells,32826
+imola_cqs_1ghz_eco2,timed_endpoints,32786
+imola_cqs_1ghz_eco2,wire_length_um,474834
 imola_cqs_eco1,bench_cycles_per_capsule,1.741
 imola_cqs_eco1,bench_mixed_quanta_cycles_per_capsule,1.731
 imola_cqs_eco1,bench_single_bank_cycles_per_capsule,5.609
@@ -67,3 +84,20 @@ imola_cqs_eco1,setup_slack_ns,0.077226
 imola_cqs_eco1,synth_cells,32551
 imola_cqs_eco1,timed_endpoints,32786
 imola_cqs_eco1,wire_length_um,464830
+imola_cqs_eco2,bench_cycles_per_capsule,1.741
+imola_cqs_eco2,bench_mixed_quanta_cycles_per_capsule,1.731
+imola_cqs_eco2,bench_single_bank_cycles_per_capsule,5.609
+imola_cqs_eco2,bench_single_queue_cycles_per_capsule,4.016
+imola_cqs_eco2,cell_area_um2,5993.28
+imola_cqs_eco2,core_area_um2,32711.6
+imola_cqs_eco2,die_area_um2,34316.1
+imola_cqs_eco2,excepted_endpoints,164
+imola_cqs_eco2,exceptions,11
+imola_cqs_eco2,hold_slack_ns,0.001556
+imola_cqs_eco2,max_delays_ns,1.176
+imola_cqs_eco2,period_ns,1.176
+imola_cqs_eco2,power_mw,122.509
+imola_cqs_eco2,setup_slack_ns,0.077226
+imola_cqs_eco2,synth_cells,32504
+imola_cqs_eco2,timed_endpoints,32782
+imola_cqs_eco2,wire_length_um,465053
