@@ -351,6 +351,36 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 5,972 (sign-off cell area)
      - layout_revision.rst
+   * - ECO 2, first whole sign-off at 850 MHz (dead wiring cut back to the last piece)
+     - 2fa6b20, working copy
+     - sign-off FAIL: frozen (M1 vias, layers beyond M7), parasitics (4 nets open), hold, structure
+     - +77.2 (sign-off)
+     - 0
+     - -3.5 (sign-off, drop register's scan path)
+     - not read
+     - not read
+     - 5,993 (sign-off cell area)
+     - eco2.rst
+   * - ECO 2 at 850 MHz, wiring kept beyond 0.6 um of each moved pin
+     - 9c0c7b4, working copy
+     - sign-off FAIL: hold -0.9 ps, routing and drc (M4 width, minimum area at the cuts)
+     - +77.2 (sign-off)
+     - 0
+     - -0.9 (sign-off)
+     - not read
+     - 2 (deck), 19 (router check)
+     - 5,993 (sign-off cell area)
+     - eco2.rst
+   * - ECO 2, both grades, scan buffers, pin vias only, whole sign-off with --record
+     - 2bdbdb6
+     - sign-off PASS (29 checks each), every own check passing
+     - +77.2, +36.1 (sign-off)
+     - 0
+     - +1.6, +4.1 (sign-off)
+     - not read
+     - 0 (deck and router)
+     - 5,993 and 5,975 (sign-off cell area)
+     - eco2.rst
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
