@@ -767,7 +767,8 @@ driver's output pin is taken off and the nearest spare cell of that value
 drives the net, so that its loads keep their wiring. Any other cut input
 moves to a new constant net, driven by the nearest free spare cell of its
 value, which also serves the cut inputs of that value within 20 um
-(``--reach``).
+(``--reach``), twelve at most (``--fanout``), since an x1 spare cell with 18
+inputs over 14 um gave 0.33 ns of slew at SS against the limit of 0.32.
 
 A cut net that keeps a scan input loses most of its load, so the scan path
 through it gets faster. At 850 MHz the drop register's path to the next
