@@ -576,7 +576,11 @@ must equal the ECO 1 abstract in size, pins, obstructions and supply shapes.
 The change lies on M2 to M4 and V1 to V3 alone, beneath the abstract's
 obstructions of M1 to M6 over the whole block. Each model must be within 2 ps and 0.1 fF of the ECO 1
 model at every port, or the port is stated with its figure and reason.
-Figures of the check on the ECO 2 layouts are not given here.
+On the record layouts the abstracts are equal and the models are not: the
+AHB address-phase inputs need up to 73.7 ps (850 MHz) and 93.3 ps (1 GHz) more
+setup at SS, and ``ahb_hclk``'s minimum period grows, because the ``VERSION``
+bit's spare AO21 lies 8.75 and 15.28 um from its register (runs/eco2.rst,
+section Views). The ECO 2 views are therefore no drop-in yet.
 
 The 32 inputs ``cpl_data[95:64]`` keep their pins, their capacitance and the
 budget of the completions, and lose their timing checks. On the ECO 2 layouts

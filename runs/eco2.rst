@@ -330,12 +330,34 @@ What failed on the way
 - A new constant net with 18 inputs on an x1 spare inverter gave 0.33 ns of
   slew at SS at 1 GHz (limit 0.32); new constant nets take 12 inputs at most.
 
+Views
+-----
+
+``make LEVEL=... handoff-eco`` built the views of both ECO 2 levels and
+compared them with the ECO 1 views of the grade (``check-dropin``, after the
+record runs, in the working tree). The abstracts are equal in size, 552
+signal pins, supply shapes and 238 obstruction rectangles. The models are not
+a drop-in, and the check fails at both grades:
+
+- ``cpl_data[95:64]`` lose their setup and hold arcs (32 ports, every corner
+  and mode), as the change intends: nothing they drive reaches a live
+  register.
+- The AHB address-phase inputs need more setup against ``ahb_hclk``: at
+  850 MHz up to 73.7 ps at SS (``ahb_hresetn``, ``ahb_hready``, ``ahb_hsel``,
+  ``ahb_htrans[1]``, ``ahb_haddr[15:3]``), 45.4 at TT and 30.1 at FF, and
+  ``ahb_hclk``'s minimum period grows by 63.5 ps at SS; at 1 GHz up to 93.3 ps
+  at SS on 52 ports, with up to 0.0044 fF on ``ahb_hrdata``. The cause is the
+  ``VERSION`` bit: the spare AO21 sits 8.75 um (850 MHz) and 15.28 um (1 GHz)
+  from read data register 1, and its inputs load the decode net of the
+  address phase. Sign-off's setup passes (the AHB clock has room), but a
+  chip timed with the ECO 1 models would miss these figures. A nearer spare
+  cell or a read of the term from another net was not tried.
+
 Not checked
 -----------
 
 - Release 1.4 was not cut: the release bars were not run on a fresh clone,
-  and the ECO 2 views and their drop-in check against ECO 1's were not
-  finished in this work (``make handoff-eco`` was started).
+  and ``make handoff-ecos`` fails at both ECO 2 levels (section Views).
 - The DRC windows that ECO 2 changed were checked only where the default draw
   of each sign-off run fell; no further draws were made. The changed
   windows are c12r08, c13r08, c12r09, c13r09, c06r10, c07r10, c08r10,
