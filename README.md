@@ -98,12 +98,10 @@ was not made (runs/eco2.rst).
   from the measured gap to sign-off; the 5 ps gap at the SRAM inputs comes
   from the clock trunk's pricing and the flow's capacitance on short nets
   (runs/layout_revision.rst), untraced inside the extractions.
-- The models of the revision differ from release 1.1's at 550 of 552 ports
-  (Integration notes). The 1 GHz bank-to-scheduler skew rests on the macro
-  leaf cell alone.
-- Setup at the SRAM pins, power and static drop rest on the SRAMs'
-  typical-only views, and LVS traces the GDS to the cells' pins. No chip
-  layout used the revised or ECO views.
+- The revision's models differ from release 1.1's at 550 of 552 ports. The
+  1 GHz bank-to-scheduler skew rests on the macro leaf cell alone.
+- Setup at the SRAM pins, power and static drop rest on typical-only SRAM
+  views. No chip layout used the revised or ECO views.
 
 ## Building and checking
 
