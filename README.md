@@ -94,10 +94,9 @@ was not made (runs/eco2.rst).
 - Of the windows with shapes changed by ECO 2, 21 (850 MHz) and 28 (1 GHz),
   only those in the sign-off runs' own draw were checked. Of ECO 1's, 6 of 37
   and 2 of 17 are reached by none of nine draws a level.
-- Hold at sign-off is +1.7 ps at 850 MHz and +4.1 ps at 1 GHz, on margins
-  from the measured gap to sign-off; the 5 ps gap at the SRAM inputs comes
-  from the clock trunk's pricing and the flow's capacitance on short nets
-  (runs/layout_revision.rst), untraced inside the extractions.
+- Hold at sign-off is +1.7 and +4.1 ps, on margins from the gap to
+  sign-off; the 5 ps gap at SRAM inputs comes from the clock trunk's pricing
+  and the flow's capacitance on short nets (runs/layout_revision.rst).
 - The revision's models differ from release 1.1's at 550 of 552 ports. The
   1 GHz bank-to-scheduler skew rests on the macro leaf cell alone.
 - Setup at the SRAM pins, power and static drop rest on typical-only SRAM
