@@ -54,7 +54,8 @@ check-dropin-case:
 	@python3 tests/cases/dropin_cases.py $(DROPIN_VIEWS) $(DROPIN_TECH_LEF) $(TOP) $(dropin_cases)
 	@while read -r case only expected; do \
 	  log=$(dropin_cases)/$$case.log; \
-	  $(compare_dropin) --only $$only $(DROPIN_VIEWS) $(dropin_cases)/$$case > $$log 2>&1; status=$$?; \
+	  args=$$(sed -n "s/^$$case //p" tests/cases/dropin.args); \
+	  eval "$(compare_dropin) --only $$only $$args $(DROPIN_VIEWS) $(dropin_cases)/$$case" > $$log 2>&1; status=$$?; \
 	  if [ "$$expected" = PASS ]; then \
 	    [ $$status -eq 0 ] || { echo "failed: compare_dropin on $$case: $$(grep -m1 '^FAIL' $$log)"; exit 1; }; \
 	    echo "passed: $$case: $$(grep -m1 "^PASS $$only" $$log)"; continue; \

@@ -749,11 +749,15 @@ def compare_attributes(result, first_attributes, second_attributes, base, views)
             result.faults.append(shown)
 
 
-def compare_port(first, second, base, views):
+def compare_port(first, second, base, views, lost=None):
     result = PortResult()
     compare_attributes(result, first["attributes"], second["attributes"], base, views)
     first_arcs, second_arcs = first["arcs"], second["arcs"]
+    result.lost = []
     for key in sorted(set(first_arcs) - set(second_arcs)):
+        if lost is not None and key.split()[0] in ("setup_rising", "setup_falling", "hold_rising", "hold_falling"):
+            result.lost.append(key)
+            continue
         result.faults.append("arc %s in the base model only" % key)
     for key in sorted(set(second_arcs) - set(first_arcs)):
         result.faults.append("arc %s in the new model only" % key)
@@ -782,7 +786,9 @@ def compare_port(first, second, base, views):
 
 
 class Limits:
-    def __init__(self, time_limit, capacitance_limit, raises):
+    def __init__(self, time_limit, capacitance_limit, raises, lost=()):
+        # ports whose setup and hold checks the new layout drops on purpose
+        self.lost = [{"ports": ports, "reason": reason, "used": 0} for ports, reason in lost]
         self.time_limit = time_limit
         self.capacitance_limit = capacitance_limit
         self.raises = []
@@ -792,6 +798,12 @@ class Limits:
             self.raises.append({"model": model, "ports": ports, "limit": float(time),
                                 "capacitance": float(capacitance) if capacitance else capacitance_limit,
                                 "reason": reason, "used": 0})
+
+    def lost_for_port(self, port):
+        for entry in self.lost:
+            if fnmatch.fnmatchcase(port, entry["ports"]):
+                return entry
+        return None
 
     def for_port(self, model, port):
         for entry in self.raises:
@@ -853,7 +865,11 @@ def compare_models(report, model, base_path, views_path, top, limits):
     worst_time = (0.0, "")
     worst_capacitance = (0.0, "")
     for name in sorted(set(base.ports) & set(views.ports)):
-        result = compare_port(base.ports[name], views.ports[name], base, views)
+        lost = limits.lost_for_port(name)
+        result = compare_port(base.ports[name], views.ports[name], base, views, lost)
+        if result.lost:
+            lost["used"] += 1
+            report.line("NOTE", "%s port %s loses %s: %s" % (model, name, ", ".join(result.lost), lost["reason"]))
         totals["ports"] += 1
         for key in ("arcs", "tables", "regridded"):
             totals[key] += getattr(result, key)
@@ -925,11 +941,19 @@ def main():
                         metavar=("[MODEL:]PORTS", "PS[/FF]", "REASON"),
                         help="raise the time limit, and the capacitance limit if given, of the ports "
                              "matching a pattern, for a stated reason")
+    parser.add_argument("--lost-checks", dest="lost", nargs=2, action="append", default=[],
+                        metavar=("PORTS", "REASON"),
+                        help="accept setup and hold arcs of the base model that the new model drops at the "
+                             "ports matching a pattern, for a stated reason; every other arc, the "
+                             "capacitance and the remaining tables are still compared")
     parser.add_argument("--common-range", action="store_true",
                         help="compare tables only at points inside both, for models of two layouts")
     parser.add_argument("--only", metavar="VIEWS",
                         help="compare these alone, of abstract,%s" % ",".join(model for model, _ in MODELS))
     arguments = parser.parse_args()
+    for pattern, reason in arguments.lost:
+        if not reason.strip():
+            parser.error("--lost-checks needs a reason")
     for pattern, value, reason in arguments.raises:
         time, _, capacitance = value.partition("/")
         if not is_number(time) or (capacitance and not is_number(capacitance)) or not reason.strip():
@@ -945,7 +969,7 @@ def main():
     global COMMON_RANGE
     COMMON_RANGE = arguments.common_range
     report = Report()
-    limits = Limits(arguments.limit, arguments.capacitance_limit, arguments.raises)
+    limits = Limits(arguments.limit, arguments.capacitance_limit, arguments.raises, arguments.lost)
     report.line("NOTE", "base %s, views %s, limits %g ps and %g fF%s" % (
         arguments.base, arguments.views, arguments.limit, arguments.capacitance_limit,
         ", %s alone" % " ".join(chosen) if arguments.only else ""))
@@ -963,6 +987,9 @@ def main():
             if not entry["used"]:
                 report.line("NOTE", "raised limit of %s in %s not needed" % (
                     entry["ports"], entry["model"] or "every model"))
+        for entry in limits.lost:
+            if not entry["used"]:
+                report.line("NOTE", "lost checks of %s not met in any model" % entry["ports"])
 
     verdict = "FAIL" if report.failures else "PASS"
     print("compare_dropin: %s" % verdict)

@@ -152,6 +152,15 @@ make_case("ways_through", model("SS"), shift_attribute(slow, "core_rst_n", "ways
 shift_slow = read(model("shift_SS"))
 first, last = timing_groups(shift_slow, "sqh_valid", "hold_rising")[0]
 make_case("arc_missing", model("shift_SS"), drop(shift_slow, first, last))
+# checks dropped on purpose (--lost-checks, options in dropin.args): the
+# listed port passes, another port, an arc that is no timing check and a
+# remaining arc moved 3 ps still fail
+without_hold = drop(shift_slow, first, last)
+make_case("lost_listed", model("shift_SS"), without_hold)
+make_case("lost_other_port", model("shift_SS"), without_hold)
+output_first, output_last = timing_groups(shift_slow, "cpl_ready", None)[0]
+make_case("lost_not_check", model("shift_SS"), drop(shift_slow, output_first, output_last))
+make_case("lost_late", model("shift_SS"), shift_tables(without_hold, "sqh_valid", "setup_rising", delays, 3))
 make_case("port_missing", model("SS"), drop(slow, *pin_span(slow, "sqh_ready")))
 lines = typical.split("\n")
 make_case("model_cut", model("TT"), "\n".join(lines[:len(lines) // 2]))
