@@ -175,15 +175,17 @@ $(foreach level,$(ECO_LEVELS),build/$(level)/design.json): build/%/design.json: 
 # continuous integration: flow/flow.mk names its targets and the layout for
 # the early sign-off run, which is else the synthesized netlist. The function
 # checks run at 850 MHz only, since both grades share the RTL and the testbench.
-# The bench, coverage and mutants run on the patched copy of ECO 2 alone, the
-# block's latest function: the released RTL and bench are locked, ECO 1's copy
-# runs them in make signoff, and with the released bench back a clean clone's
-# CI took 21 min 15 s (b3fe495, beside a sign-off run).
+# The bench and coverage run on the patched copy of ECO 2 alone, the block's
+# latest function: the released RTL and bench are locked, and ECO 1's copy
+# runs them in make signoff. Mutants leave CI and run in make signoff at both
+# ECO 2 levels: a clean clone of 162b80f took 27 min 1 s on a quiet machine,
+# 19.5 minutes of it in the ECO 2 bench and mutants (bench 552 s, mutants a
+# further 619 s).
 CI_FLOW_TARGETS ?=
 EARLY_LAYOUT ?= $(SYNTH_NETLIST)
 ci_checks_imola_cqs := lock,design
 ci_checks_imola_cqs_1ghz := lock,design
-ci_checks_imola_cqs_eco2 := design,bench,coverage,mutants
+ci_checks_imola_cqs_eco2 := design,bench,coverage
 
 .PHONY: ci ci-level
 ci:

@@ -106,7 +106,7 @@ was not made (runs/eco2.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, for both grades: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock and design checks, and the early sign-off run on the placed layout; for ECO 2 at 850 MHz: the four patches applied (each pair refused by a changed source), the ECO 2 bench failing on the ECO 1 RTL and the ECO 1 bench on the released RTL, equivalence of the twice-patched netlist, sign-off's design, bench, coverage and mutants checks on the twice-patched copy, and the early run on its synthesized netlist |
+| `make ci` | the test command, run by `.ci/run`, for both grades: the flow through placement with its checks, the platform check on two bad cuts (`make check-platform-case`), equivalence of the placed netlist with the RTL, sign-off's lock and design checks, and the early sign-off run on the placed layout; for ECO 2 at 850 MHz: the four patches applied (each pair refused by a changed source), the ECO 2 bench failing on the ECO 1 RTL and the ECO 1 bench on the released RTL, equivalence of the twice-patched netlist, sign-off's design, bench and coverage checks on the twice-patched copy, and the early run on its synthesized netlist |
 | `make signoff` | for each of the six levels, synthesis to GDS (for an ECO level, the edit of the routed database it starts from), the testbench, the whole sign-off run, then the project's own checks on the same layout |
 | `make handoff-ecos` | the views of the four ECO levels with `make handoff`, and `make check-dropin` against the views of the level each starts from, with its bad inputs (`make check-dropin-case`) |
 | `make final` | synthesis to GDS only (`build/LEVEL/flow/results/asap7/imola_cqs/base/6_final.gds`, `LEVEL` being `imola_cqs` by default, `imola_cqs_1ghz`, or an ECO level, `imola_cqs_eco1`, `imola_cqs_1ghz_eco1`, `imola_cqs_eco2` or `imola_cqs_1ghz_eco2`) |
@@ -128,11 +128,10 @@ was not made (runs/eco2.rst).
 CI runs `make ci`, which stops the layout at placement, so the whole
 sign-off, the own checks on the final layout, the views, the DRC draws, the
 chip trial and the Murphi models run outside it. The function checks run at
-850 MHz only. The bench, coverage and mutants run on the ECO 2 copy alone, the
-block's latest function: with the released bench back, a clean clone's CI took
-21 min 15 s beside a sign-off run, over the 20 minutes it aims at, so the
-released and ECO 1 benches, coverage and mutants run in `make signoff`. No ECO
-layout is built in CI.
+850 MHz only. The bench and coverage run on the ECO 2 copy alone, the block's
+latest function; the released and ECO 1 benches, coverage and all mutants run
+in `make signoff`. With mutants in, a clean clone of 162b80f took 27 min on a
+quiet machine, over the 20 minutes CI aims at. No ECO layout is built in CI.
 
 `build/` holds every result and can be deleted, and `make` rebuilds it from the
 committed files. The layout runs at 8 threads (`FLOW_THREADS`), and a run
