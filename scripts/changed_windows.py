@@ -157,6 +157,29 @@ def compare_cells(base_def, eco_def, lefs, grid):
     return found
 
 
+def wiring_digest(path):
+    # the routing statements of the NETS section, in order
+    digest = hashlib.sha256()
+    inside = False
+    statements = 0
+    try:
+        with open(path) as source:
+            for line in source:
+                word = line.split(None, 1)[0] if line.strip() else ""
+                if word == "NETS":
+                    inside = True
+                elif word == "END" and line.split()[1:2] == ["NETS"]:
+                    inside = False
+                elif inside and ("ROUTED" in line or line.lstrip().startswith("NEW ")):
+                    digest.update(line.strip().encode())
+                    statements += 1
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    if statements == 0:
+        raise Failure(f"no routed wiring in the NETS section of {path}")
+    return digest.hexdigest()
+
+
 def layer_name(key, names):
     return f"{names[key]} {key[0]}/{key[1]}" if key in names else f"{key[0]}/{key[1]}"
 
@@ -256,6 +279,10 @@ def main():
                   if window not in changed and counts[("added", "logic")] + counts[("removed", "logic")]]
         if missed:
             raise Failure(f"logic cells added or removed where no shape changed: {' '.join(sorted(missed))}")
+        # a metal-only change adds no cell, so a GDS left from the base
+        # layout shows only as wiring changed in the DEFs and not in the GDS
+        if not changed and wiring_digest(arguments.base_def) != wiring_digest(arguments.layout):
+            raise Failure("the DEFs' wiring differs where no shape changed: the GDS is not the DEF's")
 
     if not arguments.draws:
         print("NOTE no draws given")
