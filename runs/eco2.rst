@@ -293,7 +293,12 @@ vias onto cell pins changed listed under ``except`` (19 and 20 nets), and the
 GDS comparison above shows that none of their M1 shapes changed. The
 structure check at 850 MHz finds ``cpl_data[95:64]`` unread and takes them
 as listed; at 1 GHz it finds no unread input, so the list is not given there.
-Why the two grades differ was not traced.
+At 1 GHz the dword 2 reduction still reaches the D pin of the drop pulse
+register ``u_ingress.cpl_drop_inc``, whose loads the ECO moved to a
+constant: a scratch timing session of the router on the 1 GHz final database
+with its own parasitics at SS (``report_checks -from cpl_data[64]``) ends
+there, 127.9 ps of slack. At 850 MHz the constant stands ahead of that
+register, so the inputs reach none. Only ``cpl_data[64]`` was traced.
 
 
 What failed on the way
@@ -336,40 +341,48 @@ Views
 ``make LEVEL=... handoff-eco`` built the views of both ECO 2 levels and
 compared them with the ECO 1 views of the grade (``check-dropin``, after the
 record runs, in the working tree). The abstracts are equal in size, 552
-signal pins, supply shapes and 238 obstruction rectangles. The models are not
-a drop-in, and the check fails at both grades:
+signal pins, supply shapes and 238 obstruction rectangles. The models differ
+at the ports below; the first comparison failed on them, and
+``check-dropin`` now passes with each stated (``eco/eco.mk``; the same views
+of 2bdbdb6 compared again at 40cc931, PASS at both levels):
 
-- ``cpl_data[95:64]`` lose their setup and hold arcs (32 ports, every corner
-  and mode), as the change intends: nothing they drive reaches a live
-  register.
+- ``cpl_data[95:64]`` at 850 MHz lose their setup and hold arcs (32 ports,
+  every corner and mode), as the change intends: nothing they drive reaches
+  a register. The check takes them with ``--lost-checks``, which accepts
+  only dropped setup and hold arcs of the listed ports (its four bad inputs
+  fail). At 1 GHz they keep checks into the unloaded drop pulse register
+  (section Sign-off), moved by up to 49.1 ps at SS; why they moved was not
+  traced.
 - The AHB address-phase inputs need more setup against ``ahb_hclk``: at
   850 MHz up to 73.7 ps at SS (``ahb_hresetn``, ``ahb_hready``, ``ahb_hsel``,
   ``ahb_htrans[1]``, ``ahb_haddr[15:3]``), 45.4 at TT and 30.1 at FF, and
-  ``ahb_hclk``'s minimum period grows by 63.5 ps at SS; at 1 GHz up to 93.3 ps
-  at SS on 52 ports, with up to 0.0044 fF on ``ahb_hrdata``. The cause is the
-  ``VERSION`` bit: the spare AO21 sits 8.75 um (850 MHz) and 15.28 um (1 GHz)
-  from read data register 1, and its inputs load the decode net of the
-  address phase. Sign-off's setup passes (the AHB clock has room), but a
-  chip timed with the ECO 1 models would miss these figures. A nearer spare
-  cell or a read of the term from another net was not tried.
+  ``ahb_hclk``'s minimum period grows by 63.5 ps at SS; at 1 GHz up to
+  93.3 ps at SS, period 75.8 ps. The cause is the ``VERSION`` bit: the spare
+  AO21 stands in series with read data bit 1's next state, 42.3 ps of the
+  ``ahb_hresetn`` path at 850 MHz in sign-off's SS report (slack 728 ps), and
+  sits 8.75 um (850 MHz) and 15.28 um (1 GHz) from the register. A metal-only
+  change cannot avoid a gate in series there; a nearer spare cell or another
+  term net was not tried.
+- At 1 GHz ``ahb_haddr[2]`` moves by 11.1 ps and ``ahb_hrdata[13]`` by 5.8 ps
+  at SS; their cause was not traced.
 
 Not checked
 -----------
 
-- Release 1.4 was not cut: the release bars were not run on a fresh clone,
-  and ``make handoff-ecos`` fails at both ECO 2 levels (section Views).
-- The DRC windows that ECO 2 changed were checked only where the default draw
-  of each sign-off run fell; no further draws were made. The changed
-  windows are c12r08, c13r08, c12r09, c13r09, c06r10, c07r10, c08r10,
-  c12r10, c13r10, c08r11, c10r12, c11r12, c12r12, c10r13, c11r13, c12r13,
-  c09r14, c10r14, c11r14, c09r15 and c10r15 at 850 MHz, and c08r07, c08r08,
-  c14r08, c15r08, c08r09, c12r09, c13r09, c14r09, c15r09, c04r10, c05r10,
-  c08r10, c09r10, c12r10, c14r10, c15r10, c08r11, c09r11, c12r11, c08r12,
-  c09r12, c10r12, c11r12, c12r12, c10r14, c11r14, c09r15 and c10r15 at 1 GHz.
-- ECO 1's changed windows: nine draws a level (default and seeds 2 to 9)
-  reached 31 of 37 at 850 MHz and 15 of 17 at 1 GHz, with no judged marker;
-  c17r03, c18r03, c10r04, c11r05, c12r05 and c12r07 (850 MHz) and c12r05 and
-  c12r07 (1 GHz) were reached by none. Seeds 10 to 12 were not run.
+- The DRC windows that ECO 2 changed (``make LEVEL=... eco-drc-draws
+  ECO_SEEDS="default 2 3" DRC_JOBS=2`` and ``eco-changed-windows``, at
+  1fd6425 on the record layouts): three draws a level reached 13 of 21 at
+  850 MHz and 20 of 28 at 1 GHz, with no judged marker in any window drawn.
+  Not reached: c13r08, c12r09, c12r10, c13r10, c10r12, c10r14, c11r14 and
+  c10r15 (850 MHz); c12r09, c12r10, c09r11, c12r11, c10r12, c10r14, c11r14
+  and c10r15 (1 GHz). The count's stale-GDS bad input passed at ECO 2, since
+  the count caught it only by cells added; it now fails on DEF wiring that
+  changed where no shape did, and the case is caught at both levels.
+- ECO 1's changed windows: twelve draws a level (default and seeds 2 to 12;
+  seeds 10 to 12 run in this work with ``DRC_JOBS=2``, then
+  ``eco-changed-windows``) reached 33 of 37 at 850 MHz and 16 of 17 at 1 GHz,
+  with no judged marker. c17r03, c18r03, c10r04 and c12r07 (850 MHz) and
+  c12r07 (1 GHz) were reached by none; the draws are at their limit of 12.
 - The stubs were stated from the edit's log before the second attempt's
   clearing; their pieces after it were not listed one by one.
 - No chip-level layout was made with the ECO 2 views.

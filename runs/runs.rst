@@ -381,6 +381,46 @@ fill, decaps and taps, in the rows of sign-off runs.
      - 0 (deck and router)
      - 5,993 and 5,975 (sign-off cell area)
      - eco2.rst
+   * - CI on a clean clone, quiet machine, empty HOME
+     - 162b80f
+     - CI passed in 1621 s, ECO 2 bench 552 s and mutants 619 s more: mutants left CI
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - README (Building and checking)
+   * - ECO 2 views against ECO 1's, ports stated
+     - 40cc931, views of 2bdbdb6
+     - check-dropin PASS at both ECO 2 levels
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - eco2.rst (Views)
+   * - DRC draws of the changed windows, ECO 2 seeds default, 2, 3; ECO 1 seeds 10 to 12
+     - 40cc931 to 1fd6425, record layouts
+     - ECO 2: 13 of 21 and 20 of 28 reached; ECO 1: 33 of 37 and 16 of 17
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 judged markers
+     - not read
+     - eco2.rst (Not checked)
+   * - release 1.4, fresh clone, six levels with --release
+     - 40cc931
+     - SIGNOFF PASS at six levels, every own check passing, views of six levels
+     - +77.2, +36.1, +77.2, +36.1, +77.2, +36.1 (record compared)
+     - 0
+     - +1.7, +4.1, +2.0, +4.1, +1.6, +4.1 (record compared)
+     - not read
+     - 0 judged
+     - not read
+     - release.rst (Release 1.4)
 
 The first two rows come from the flow's own reports, the sign-off rows from the
 sign-off command's report. The runs of the grid rework between its first and
