@@ -765,10 +765,13 @@ Continuous integration
 
 ``make ci`` runs its function checks on the ECO 2 copy at 850 MHz
 (``imola_cqs_eco2``): the four patches applied, the patch and bench cases of
-both ECOs, equivalence of the patched netlist, sign-off's design, bench,
-coverage and mutants checks on the patched copy, and the early run on its
-synthesized netlist. The bench, coverage and mutants of the ECO 1 copy, like
-those of the released RTL, now run in ``make signoff`` only.
+both ECOs, equivalence of the patched netlist, sign-off's design, bench and
+coverage checks on the patched copy, and the early run on its synthesized
+netlist. The mutants of the ECO 2 copy run in ``make signoff`` at both ECO 2
+levels: with them in, a clean clone of 162b80f took 27 minutes on a quiet
+machine (mutants 10 of them), over the 20 that CI aims at. The bench,
+coverage and mutants of the ECO 1 copy, like those of the released RTL, run
+in ``make signoff`` only.
 
 Limits of the ECO 2 cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
