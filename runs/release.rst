@@ -538,6 +538,58 @@ Not run for release 1.3: a chip-level layout with the revised views, and DRC
 draws beyond those in runs/layout_revision.rst. Later commits change records
 and documents only.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 40cc931. It adds functional ECO 2 (CQE dword 2
+accepted, ``VERSION`` 0x0001_0002) as a metal-only change on both grades' ECO 1
+layouts (runs/eco2.rst). On a fresh clone of it, placed where the lock is
+found, with an empty ``HOME`` and an empty build folder, the steps of ``make
+signoff SIGNOFF_ARGS=--release`` ran level by level as ``make LEVEL=...
+signoff-level SIGNOFF_ARGS=--release SIGNOFF_THREADS=5``, up to three at a
+time where a level's inputs were built (``make signoff`` runs the same target
+for each level in turn): both grades rebuilt from synthesis, both ECO 1
+databases edited, both ECO 2 databases edited from them, and all six levels
+signed off with the release bars, each followed by every project check on its
+layout. ``make LEVEL=... handoff`` for both grades with ``check-abstracts``
+and its bad input (the steps of ``make handoff-grades``), then ``make
+LEVEL=... handoff-eco`` for the four ECO levels (the steps of ``make
+handoff-ecos``) followed in the same clone. From the first step to the last
+view: 2 h 13 min (14:32 to 16:45), with DRC draws of the working tree beside it.
+
+::
+
+    SIGNOFF PASS imola_cqs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS imola_cqs_1ghz_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed   (each level)
+    check_floorplan place: 54 checks, 0 failed   (each ECO 2 level, with its used spare cells)
+    compare_dropin: PASS   (each ECO level against the level it starts from)
+
+The lock and the record were compared at every level. The final DEFs are
+those of the record runs (sha256): a03f52f5... and 1e03ee4d... for the
+grades, 03a2476e... and 9f993d67... for ECO 1, 96f87431... and d61b8197... for
+ECO 2. Every own check passed on each layout, the spare-cell check of each
+ECO 2 level with the ECO's list of used spare cells and its bad list caught.
+The grades' views passed as in release 1.3 (every flat comparison within its
+bound, ``check_views`` SS and FF, the openings check and its bad input, the
+two abstracts alike, 554 pins and 75 M7 supply shapes). Each of the four ECO
+levels' views passed its 136 flat comparisons, ``check_views`` SS and FF and
+the openings check, and ``check-dropin`` against the level it starts from: the
+ECO 1 levels with the ports of the Integration notes (section ECO 1 against
+its grades), the ECO 2 levels with the ports of section Functional ECO 2
+(worst 73.74 ps on ``ahb_hresetn`` at 850 MHz and 93.30 ps on ``ahb_hready``
+at 1 GHz, SS, as stated). ``check-dropin-case`` caught its 21 bad copies and
+passed its two good ones at each ECO level.
+
+Not run for release 1.4: a chip-level layout with the ECO 2 views, and DRC
+draws of the ECO 2 layouts beyond those listed in runs/eco2.rst. Later
+commits change records, documents and the changed-window count's stale-GDS
+rule (runs/eco2.rst, section Not checked), which no release step runs.
+
 RTL freeze
 ----------
 

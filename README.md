@@ -66,35 +66,32 @@ SRAMs' typical-only views. Release 1.2's figures are in runs/release.rst.
 | 1.1 | 7936a67 | the 1 GHz grade, V5 rows, fixed pin positions | runs/release.rst |
 | 1.2 | 9a63281 | functional ECO 1 on both grades' routed databases | runs/eco1.rst, runs/release.rst |
 | 1.3 | 967952b | layout revision: hold repair by class on the kit's hold cells, 68 spare groups, `tick_1us` buffer at its pin, ECO 1 made again | runs/layout_revision.rst, runs/release.rst |
+| 1.4 | 40cc931 | functional ECO 2 as a metal-only change on both ECO 1 layouts (dword 2 accepted, `VERSION` 0x0001_0002) | runs/eco2.rst, runs/release.rst |
 
 Each release was signed off by `make signoff SIGNOFF_ARGS=--release` on a fresh
 clone with an empty `HOME` and build folder, except 1.0.1 (timing group and
 views only). No tag marks a release. `make` builds the revision's layouts, so
-the DEFs of releases 1.1 and 1.2 are rebuilt from their own commits (9a63281
-rebuilt both again for this revision). Release 1.3 passed the release bars
-at all four levels on a fresh clone of 967952b, with the same DEFs as the
-record runs, and `make handoff-grades` and `make handoff-ecos` passed in the
-same clone. No chip layout used its views.
+the DEFs of releases 1.1 and 1.2 are rebuilt from their own commits. Release
+1.4 passed the release bars at all six levels on a fresh clone of 40cc931
+(levels run side by side as `signoff-level`), with the same DEFs as the record
+runs, and the grades' and ECO levels' views passed in the same clone. No chip
+layout used its views.
 
 The RTL in `rtl/` is frozen at fc880aa. ECO 1 is `eco/rtl.patch`, and ECO 2
 is `eco/rtl2.patch`, applied after it and made as a metal-only change on the
-ECO 1 layouts (Specification, sections Functional ECO 1 and 2). Release 1.4,
-with ECO 2, has not been cut: the fresh-clone release run of all six levels
-was not made (runs/eco2.rst).
+ECO 1 layouts (Specification, sections Functional ECO 1 and 2), released as
+1.4.
 
 ## Open
 
-- Release 1.4 is not cut. Both ECO 2 levels were signed off by `--record`
-  runs in the working tree, not by the release bars on a fresh clone. Their
-  models pass the drop-in check only with stated ports: the spare AO21 of the
-  `VERSION` bit adds up to 73.7 / 93.3 ps of setup at the AHB inputs
-  (Integration notes, Functional ECO 2).
+- The ECO 2 models pass the drop-in check only with stated ports: the spare
+  AO21 of the `VERSION` bit adds up to 73.7 / 93.3 ps of setup at the AHB
+  inputs (Integration notes, Functional ECO 2); two 1 GHz ports untraced.
 - The frozen check counts a new or removed V1 via on a cell pin as a change
   on M1, although its M1 plate lies inside the pin; the nets concerned are
   listed under `except`, and the GDS comparison shows M1 unchanged.
-- Of the windows with shapes changed by ECO 2, 21 (850 MHz) and 28 (1 GHz),
-  only those in the sign-off runs' own draw were checked. Of ECO 1's, 6 of 37
-  and 2 of 17 are reached by none of nine draws a level.
+- DRC windows changed by ECO 2 reached by a draw: 13 of 21 (850 MHz) and 20
+  of 28 (1 GHz); of ECO 1's, 33 of 37 and 16 of 17 after 12 draws. The rest are listed in runs/eco2.rst.
 - Hold at sign-off is +1.7 and +4.1 ps, on margins from the gap to
   sign-off; the 5 ps gap at SRAM inputs comes from the clock trunk's pricing
   and the flow's capacitance on short nets (runs/layout_revision.rst).
