@@ -370,9 +370,11 @@ Not checked
 -----------
 
 - The DRC windows that ECO 2 changed (``make LEVEL=... eco-drc-draws
-  ECO_SEEDS="default 2 3" DRC_JOBS=2`` and ``eco-changed-windows``, at
-  1fd6425 on the record layouts): three draws a level reached 13 of 21 at
-  850 MHz and 20 of 28 at 1 GHz, with no judged marker in any window drawn.
+  ECO_SEEDS="default 2 3 4" DRC_JOBS=2`` and ``eco-changed-windows`` on the
+  record layouts, in the working tree from 40cc931 to 1fd6425): four draws a
+  level reached 13 of 21 at 850 MHz and 20 of 28 at 1 GHz (seed 4 added
+  none), with no judged marker in any window drawn. Seeds 5 and 6 were
+  started and not finished.
   Not reached: c13r08, c12r09, c12r10, c13r10, c10r12, c10r14, c11r14 and
   c10r15 (850 MHz); c12r09, c12r10, c09r11, c12r11, c10r12, c10r14, c11r14
   and c10r15 (1 GHz). The count's stale-GDS bad input passed at ECO 2, since

@@ -401,7 +401,7 @@ fill, decaps and taps, in the rows of sign-off runs.
      - not read
      - not read
      - eco2.rst (Views)
-   * - DRC draws of the changed windows, ECO 2 seeds default, 2, 3; ECO 1 seeds 10 to 12
+   * - DRC draws of the changed windows, ECO 2 seeds default and 2 to 4; ECO 1 seeds 10 to 12
      - 40cc931 to 1fd6425, record layouts
      - ECO 2: 13 of 21 and 20 of 28 reached; ECO 1: 33 of 37 and 16 of 17
      - not read
