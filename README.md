@@ -90,8 +90,9 @@ ECO 1 layouts (Specification, sections Functional ECO 1 and 2), released as
 - The frozen check counts a new or removed V1 via on a cell pin as a change
   on M1, although its M1 plate lies inside the pin; the nets concerned are
   listed under `except`, and the GDS comparison shows M1 unchanged.
-- DRC windows changed by ECO 2 reached by a draw: 13 of 21 (850 MHz) and 20
-  of 28 (1 GHz); of ECO 1's, 33 of 37 and 16 of 17 after 12 draws. The rest are listed in runs/eco2.rst.
+- DRC windows changed by ECO 2 reached by four draws: 13 of 21 (850 MHz)
+  and 20 of 28 (1 GHz); of ECO 1's, 33 of 37 and 16 of 17 after 12 draws.
+  The rest are listed in runs/eco2.rst.
 - Hold at sign-off is +1.7 and +4.1 ps, on margins from the gap to
   sign-off; the 5 ps gap at SRAM inputs comes from the clock trunk's pricing
   and the flow's capacitance on short nets (runs/layout_revision.rst).
