@@ -107,8 +107,9 @@ buffer and stall all completions. Credit returns are what drain it. The chip mus
 not make credit returns depend on the block accepting completions, because the
 two would then wait on each other.
 
-``cpl_ready`` and ``crd_ready`` can also fall for short periods under bursts of
-activations, while the block's list updates catch up.
+``cpl_ready`` and ``crd_ready`` can also fall under bursts of activations, while
+the block's list updates catch up, for a time that the Interface document does
+not bound (section Completions).
 
 Port budgets
 ------------

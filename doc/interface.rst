@@ -280,9 +280,15 @@ response and change nothing.
      - RW
      - core
 
-The counters saturate at 0xFFFF and are cleared only by the core reset. Reads of
-reserved bits return 0. Registers of the core domain are reset by ``core_rst_n``
-(the quanta by the initialization that follows it), never by ``ahb_hresetn``.
+The counters saturate at 0xFFFF and are cleared only by the core reset. A word
+dropped for a reserved field shows in its drop counter from the second cycle
+after its transfer. A capsule that saturates its count shows in ``CNT_OVF`` from
+cycle *B* + 4 (*B* as in Coalescing), which is the cycle after the capsule is
+first presented when ``dsc_ready`` stays high. A credit return that saturates
+its queue's credits shows in ``CRD_OVF`` at most 64 cycles after its transfer.
+Reads of reserved bits return 0. Registers of the core domain are reset by
+``core_rst_n`` (the quanta by the initialization that follows it), never by
+``ahb_hresetn``.
 
 ``VERSION`` and ``CPL_DROP`` depend on the layout. ``VERSION`` tells the ECO 2
 layouts from the others, but not the layouts of ECO 1 from the grades' own.
@@ -310,7 +316,7 @@ layouts from the others, but not the layouts of ECO 1 from the grades' own.
 Registers in the AHB domain answer with no wait state. An access to a core
 register crosses into the core domain through a four-phase request and
 acknowledge handshake and ends with ``ahb_hreadyout`` low for as many cycles as
-the handshake takes (typically 5 to 8 AHB cycles, up to 12 for the first access
+the handshake takes (typically 5 to 9 AHB cycles, up to 12 for the first access
 after an AHB reset, longer for a quantum while its bank is busy).
 ``STATUS.core_ready`` is the core's ready flag after a two-stage synchronizer. It
 is 0 while the core is in reset or initializing, and ``ahb_hresetn`` does not
@@ -325,7 +331,9 @@ Completions
 ``cpl_ready`` is high when the core is ready, the response buffer has two
 free entries ready for the next completion, and the scheduler's link buffer has
 room for every activation that the operations in flight can cause.
-``crd_ready`` can fall for the last reason too. A queue with *k* pending responses
+``crd_ready`` can fall for the last reason too. How long either stays low for
+the link buffer while the response buffer has room is free, and the rates
+given under Scheduling include these periods. A queue with *k* pending responses
 holds *k* + 1 of the 512 entries and an idle queue holds none. A completion
 needs two free entries, so one queue holds at most 510 responses, and 256 idle
 queues that each take one response fill the buffer. A response counts as
@@ -344,13 +352,19 @@ Each grant sends one capsule and takes one from the deficit and one credit. A
 queue whose deficit reaches zero while still eligible gets its quantum again and
 goes to the tail. A queue that runs out of responses or credits leaves the list
 and its deficit is cleared. Over any interval in which two queues stay
-eligible, the numbers of capsules they send, each divided by its quantum,
-differ by at most 2.
+eligible, the numbers of grants they receive, each divided by its quantum,
+differ by at most 2. Descriptors of different banks can leave out of grant
+order, because the capsule builder takes grants from the banks in turn and not
+in the order in which they were decided. This moves up to one capsule of either
+queue across each end of an interval, so at the descriptor port the numbers of
+capsules that two such queues send, each divided by its quantum, differ by at
+most 4.
 
-With eight context banks and traffic spread over the queues of every bank, the
+With eight context banks, the same number of active queues in every bank and
+completions arriving in random queue order or interleaved over the banks, the
 block sustains one descriptor every 2.0 cycles or better when ``dsc_ready`` is
-high. The rates for a single queue and for a single bank are measured by the
-testbench and given in the specification.
+high (one every three cycles with four banks). The rates for a single queue and
+for a single bank are measured by the testbench and given in the specification.
 
 Credits start at zero after every core reset. A credit return adds to its queue's
 credits at most 64 cycles after it is accepted, and credits saturate at 4095. A
@@ -387,6 +401,15 @@ The flag clears the count. The count saturates at 255 and a capsule that would
 take it past 255 counts in ``CNT_OVF``. A scrub visits row ``tick mod 256`` of
 every status macro on each tick and sets any stamp older than 512 ticks to the
 tick count less 512, so ages never wrap.
+
+Apart from that clamp, the age counts the ``tick_1us`` pulses from cycle
+*B*\ :sub:`1` to cycle *B* − 1, where *B* is the cycle in which the capsule's
+status is read and *B*\ :sub:`1` that of the queue's first capsule after its
+last solicited event. With ``dsc_ready`` high throughout, *B* is *P* − 3, where
+*P* is the first cycle in which the capsule is on ``dsc_data`` with
+``dsc_valid`` high. A capsule that waits behind a descriptor held by a low
+``dsc_ready`` has an earlier *B*, but no earlier than the cycle after the one in
+which the capsule four places ahead of it was first presented.
 
 In the layouts of functional ECO 1 a host driver learns of a failed command
 without waiting for coalescing. A capsule whose CQE status field (dword 3,
@@ -479,7 +502,7 @@ Where requests meet
    * - quantum write racing traffic on its queue
      - the new quantum takes effect at the queue's next refill (joining the list or its deficit reaching zero), never changes the deficit it holds, and the order against grants is free
    * - SQ-head update racing a capsule on its queue
-     - the capsule carries the new or the old SQ head; an update accepted 16 or more cycles before ``dsc_valid`` first rises for the capsule is always seen
+     - the capsule carries the new or the old SQ head; an update accepted 27 or more cycles (35 with four context banks) before the first cycle in which the capsule is on ``dsc_data`` with ``dsc_valid`` high is always seen
    * - SQ-head updates meeting capsules of queues in the same bank (equal queue bits 2:0)
      - the two are served in turn while both wait, so updates hold back any one capsule by at most three cycles in all, however long they keep coming
    * - write and read on one response-buffer macro

@@ -156,12 +156,14 @@ the address phase.
      - 0
    * - threshold or counter, port idle
      - 5
-   * - quantum, bank answering in the cycle after ``qnt_req``
-     - 6, plus one AHB cycle for about every two further core cycles
+   * - quantum, bank idle
+     - 6 to 7
+   * - quantum, bank busy
+     - up to 11, or up to 13 straight after another core access
    * - threshold or counter, straight after another core access
      - 6 to 7
    * - quantum, straight after another core access
-     - 7 to 8
+     - 8 to 9
    * - threshold or counter, address phase in the first cycle after an AHB reset
      - 12
    * - address error
@@ -170,8 +172,13 @@ the address phase.
      - 1 before the two-cycle ERROR
 
 An access that follows another core access waits for the old busy and
-acknowledge to be seen low. A metastable synchronizer stage can add one cycle
-of the receiving clock on either crossing.
+acknowledge to be seen low. With its bank idle, a quantum access is acknowledged
+three core cycles after a threshold access would be, because the bank returns
+the quantum two cycles after it takes the operation. A quantum access that its
+bank refuses goes ahead of the scheduler's reads after seven cycles and can then
+wait one more for a forced drain, so a busy bank adds at most eight core cycles
+(9.4 ns), which is up to four AHB cycles. A metastable synchronizer stage can
+add one cycle of the receiving clock on either crossing.
 
 Resets
 ------

@@ -208,6 +208,15 @@ most: the drain forced by an update taken in the cycle before, one update, and
 the drain that this update forces. The Interface document gives this bound
 (Where requests meet).
 
+An accepted SQ-head update waits in the event intake's four-entry FIFO behind at
+most three others, and the status port takes the FIFO's head within six cycles
+(forced drain, scrub, forced drain, one capsule read in its turn, forced drain,
+update), or eight with four banks, whose scrub reads two macros. An update is
+therefore taken at most 24 cycles after its acceptance (32 with four banks), its
+result reaches the capsule builder two cycles later, and a capsule first
+presented in the cycle after that or later carries it, which gives the Interface
+document's bound of 27 cycles (35 with four banks).
+
 Scheduler
 ---------
 
@@ -239,10 +248,11 @@ The next head comes only from the forwarded next field, so the grant decision is
 not on the macro-to-scheduler path. Banks and scheduler do not wait on each other
 within a cycle.
 
-The sustained rate is at most 2.0 cycles per capsule with eight banks, for
-traffic spread over the queues of all eight banks. The accepted rate with four
-banks is one capsule per three cycles. The rates for a single queue and for a single bank are
-given under Measured performance.
+The sustained rate is at most 2.0 cycles per capsule with eight banks, for the
+same number of active queues in every bank and completions arriving in random
+queue order or interleaved over the banks. The accepted rate with four banks is
+one capsule per three cycles for the same traffic. The rates for a single queue
+and for a single bank are given under Measured performance.
 
 Coalescing and capsules
 -----------------------
@@ -266,7 +276,7 @@ do not carry this condition (section Functional ECO 1).
 
 A scrub visits row ``tick mod 256`` of each status table once per tick and clamps
 any stamp older than 512 ticks to an age of 512. Each row is visited once in 256
-ticks, which keeps ages below 768. An age therefore does not wrap under a
+ticks, which keeps ages at or below 768. An age therefore does not wrap under a
 threshold of up to 255 ticks. Ages count ticks rather than time, and a faster
 tick reaches the age threshold sooner.
 
@@ -398,6 +408,9 @@ tick (0.2%).
 When all capsules come from one bank, its context port bounds the rate at about
 8 cycles per capsule, less what forwarding saves on repeated queues. The
 single-queue and single-bank rates are therefore measured, not derived.
+Completions that arrive in runs to one bank are likewise taken at that bank's
+rate, because the ingress issues its appends in order and a context port takes
+appends only after grant reads, head advances and link writes.
 
 Each response buffer macro takes one write and one read per two capsules on
 average, that is 2 accesses in 4 cycles (50%). A write and a read meet on one

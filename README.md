@@ -100,6 +100,10 @@ ECO 1 layouts (Specification, sections Functional ECO 1 and 2), released as
   1 GHz bank-to-scheduler skew rests on the macro leaf cell alone.
 - Setup at the SRAM pins, power and static drop rest on typical-only SRAM
   views. No chip layout used the revised or ECO views.
+- The testbench holds the SQ-head race to 16 cycles, clamped ages to 767 and
+  the round-robin spread to 2, tighter than the Interface (27 or 35 cycles,
+  768, 4 at the descriptor port); it does not time the counters or the age's
+  tick window to the cycle.
 
 ## Building and checking
 
