@@ -353,12 +353,15 @@ queue whose deficit reaches zero while still eligible gets its quantum again and
 goes to the tail. A queue that runs out of responses or credits leaves the list
 and its deficit is cleared. Over any interval in which two queues stay
 eligible, the numbers of grants they receive, each divided by its quantum,
-differ by at most 2. Descriptors of different banks can leave out of grant
-order, because the capsule builder takes grants from the banks in turn and not
-in the order in which they were decided. This moves up to one capsule of either
-queue across each end of an interval, so at the descriptor port the numbers of
-capsules that two such queues send, each divided by its quantum, differ by at
-most 4.
+differ by at most 2, or by at most 3 when both queues are in one context bank,
+because at the bank's single grant register one queue's turn can wait, part
+sent, while the other sends a whole turn of its quantum. Descriptors of
+different banks can leave out of grant order, because the capsule builder takes
+grants from the banks in turn and not in the order in which they were decided.
+This moves up to one capsule of either queue across each end of an interval, so
+at the descriptor port the numbers of capsules that two such queues send, each
+divided by its quantum, differ by at most 4. A bank's own descriptors leave in
+grant order, so the bound of 4 at the port holds for any two queues.
 
 With eight context banks, the same number of active queues in every bank and
 completions arriving in random queue order or interleaved over the banks, the

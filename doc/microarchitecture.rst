@@ -320,9 +320,12 @@ A visit begins when a queue is taken for the window and ends with the head
 advance of its last grant, which requeues the queue or lets it leave. The
 scheduler records up to 16 visits in the order in which they began. A requeue
 joins the list only when every visit that began before it has ended, so a queue
-with a short visit cannot lap one whose visit is still running, and every queue
-that stays eligible sends its quantum in every round. A new queue is taken only
-while a visit can be recorded.
+begins its next visit only after every visit that began before its last one has
+ended. A visit can still wait behind one whole visit of another queue of its
+bank that began after it: the bank has one grant register, the head advances
+of the visit holding it grant again at once (Head advance), and the waiting
+visit's reads are refused (Window). A new queue is taken only while a visit can
+be recorded.
 
 Chase and links
 ~~~~~~~~~~~~~~~

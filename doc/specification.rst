@@ -244,6 +244,16 @@ window when it has used its deficit, in which case it gets its quantum again and
 goes to the tail. It also leaves when it runs out of responses or credits, in
 which case it leaves the list and its deficit is cleared.
 
+A bank has one grant register, and the head advance of a visit (a queue's
+turn in the window) that holds it grants again at once, so a visit of another
+queue of the bank, once begun, has its reads refused until the holding visit
+ends. That queue can end its visit, go to the tail and begin one more visit
+meanwhile, but it returns to the tail again only after every visit that began
+before this one has ended, the refused visit among them (Microarchitecture,
+Rounds). A visit therefore waits out of turn behind at most one whole visit of
+another queue of its bank, which raises the round-robin bound for two queues of
+one bank from 2 to 3.
+
 The next head comes only from the forwarded next field, so the grant decision is
 not on the macro-to-scheduler path. Banks and scheduler do not wait on each other
 within a cycle.

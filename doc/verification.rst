@@ -84,9 +84,12 @@ bound and the descriptor gap of ``sq_head_stream`` check (Runs and cases).
    * - solicited event
      - set exactly when the count or age reaches a threshold in force, or more pending is 0
 
-In cycles the Interface document bounds only the SQ-head race, the idle-queue
-latency and what SQ-head updates cost that latency. The testbench uses these
-bounds of its own for the other cases.
+In cycles the Interface document bounds the SQ-head race, the idle-queue
+latency and what SQ-head updates cost it, the write, credit and counter delays,
+the age's tick window and the reset sequence. The testbench uses the bounds
+below, which are its own. Where the expected values in this plan are tighter
+than the Interface's (the SQ-head race at 16 cycles, clamped ages from 512 to
+767, a round-robin spread of two rounds), they are the testbench's own figures.
 
 .. list-table::
    :header-rows: 1
